@@ -1,0 +1,211 @@
+Implementation plan
+===================
+
+Adrift-CE is the CSI-RS channel estimator of an NR handset modem. It is one flat ASAP7 hard macro, ``adrift_ce``, on one clock of 1,105.92 MHz (18 x 61.44 Msps, period 904.2 ps). The modem has one estimator, which serves its carriers in turn. The function seen at the ports is specified in the interface specification, and the reference model in ``model/`` fixes every result bit. This document gives the units, memories, clocking, floorplan and the budgets that the implementation is held to.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Target
+   * - clock
+     - 904.2 ps, setup at SS (0.63 V, 100 C) with 5% OCV, hold also at FF
+   * - uncertainty
+     - 27 ps setup, 8 ps hold
+   * - scan shift
+     - 10 ns, 16 chains
+   * - ingress budget
+     - input delay 360 ps, ``s_axis_tready`` output delay 400 ps
+   * - read port budget
+     - input delay 450 ps, output delay 490 ps, latency at most 4 cycles
+   * - status outputs
+     - output delay 450 ps
+   * - register file read
+     - registered address to lane operand in one cycle, path group ``rf_read``
+   * - lane latency
+     - at most 7 cycles from file read to write-back
+   * - occasion latency
+     - at most 40,000 cycles and 60 us, 32 ports, four antennas, last RE to ``stat_done``
+   * - Vt mix
+     - SLVT at most 28% of cells
+   * - outline
+     - 48% utilisation, 1.25:1 portrait rectangle
+   * - routing
+     - signals on M1 to M7, power straps on M8 and M9
+   * - static IR drop
+     - 3% of the supply on each rail
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Modules
+     - Function
+   * - ingress
+     - ``ingress``
+     - AXI4-Stream slave, skid buffer, configuration parser, shadow set, RE position counter and address map
+   * - descrambler
+     - ``descramble``, ``gold_seq``
+     - Gold sequences of the four symbol slots, multiplication by the conjugate QPSK symbol
+   * - estimate store
+     - ``est_store``, ``bank_xbar``, ``sram_256x128``
+     - eight banks, rotating crossbar, bank address and data registers, read capture registers, bank write clock gates
+   * - despreader
+     - ``despread``
+     - 8-point Walsh network on one tile per pass, written back in place
+   * - denoiser
+     - ``denoise``, ``regfile``, ``bfly_lane``, ``twiddle_rom``, ``fft_seq``
+     - 64-entry working file, two butterfly lanes, IDFT, window and threshold, DFT
+   * - smoothing
+     - ``smooth``
+     - subband averages, result word packing
+   * - result memory
+     - ``result_mem``, ``sram_256x256``
+     - result SRAM, read port, arbitration, ownership
+   * - control
+     - ``occ_ctrl``
+     - occasion sequencing, status pulses, settings copies
+   * - wrappers
+     - ``sram_256x128``, ``sram_256x256``, ``clock_gate``
+     - kit SRAM macros and ICG cells
+
+The lane count L is 2. The register file then has four read and four write ports.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Count
+     - Word
+   * - estimate store
+     - ``fakeram_256x128`` (16.72 x 84 um)
+     - 8
+     - one RE or one estimate on four antennas
+   * - result memory
+     - ``fakeram7_256x256`` (33.25 x 84 um)
+     - 1
+     - eight subbands of one port-antenna pair
+   * - working file
+     - flip-flops
+     - 1
+     - 64 x 32 bits
+   * - twiddles
+     - constants
+     - 1
+     - 32 x 32 bits, generated from ``model/twiddle.py``
+
+The kit macros are single-port and have no write mask. The kit's simulation models OR a write into the old word, so the project keeps its own models under the kit's module names in ``tests/models/``, in which a write replaces the word and a read with ``ce_in`` low returns unknown data. Both macros have a typical-only Liberty view. Their arcs carry a 10% derate in every corner, and every figure that depends on them is an estimate.
+
+Store access schedule
+~~~~~~~~~~~~~~~~~~~~~
+
+Each phase of an occasion owns the store alone, so the only conflicts that the bank map must avoid are those within one phase.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Banks per cycle
+     - Cycles for 32 ports, N = 64
+   * - ingress
+     - two writes, one per RE of the beat
+     - 1,024 beats
+   * - despreading
+     - eight reads of one tile, then eight writes
+     - 2 x 256
+   * - pair load
+     - four reads of one pair
+     - 16 per pair, 128 pairs
+
+Occasion latency
+----------------
+
+The latency runs from the transfer of the last RE beat to ``stat_done``. The denoiser processes one pair in 16 load, 96 IDFT, 16 window, 96 DFT and 16 unload cycles, and the next pair's load overlaps the current unload, so a pair takes 224 issue cycles plus the pipeline drain between phases. The budget at L = 2 for 32 ports and four antennas is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - despreading, 256 tiles
+     - 600
+   * - 128 pairs at 260 cycles
+     - 33,280
+   * - last unload, smoothing and write
+     - 100
+   * - total
+     - 33,980
+
+This is 37.6 us, against the limits of 40,000 cycles and 60 us (66,355 cycles). The budget assumes that the codebook search returns the result memory with ``cb_rd_done`` before the next occasion's first result word is due. At L = 1 the pairs take about 420 cycles each and the occasion about 54,000 cycles, over the limit, so L = 1 is not an option.
+
+The issue order keeps dependent butterflies at least 8 cycles apart. The tightest boundaries are the first IDFT stage boundary and the last DFT stage boundary, where the span is widest, so a lane latency of 7 cycles never stalls. ``model/check_model.py`` checks the order against the latency declared in ``rtl/bfly_lane.sv``.
+
+Clocking and reset
+------------------
+
+There is one clock, ``clk``, and no crossing. Mode ``func`` times it at 904.2 ps and mode ``shift`` at 10 ns with ``scan_en`` at 1. The clock enters in the middle of the south edge.
+
+Clock gates (``ICGx2_ASAP7_75t_L`` behind ``clock_gate``) sit on each of the 64 register-file entries, enabled by the write-port address match, and on each bank's write-data register. Their test enable is ``scan_en``.
+
+The SRAM inputs need 50 ps of hold at every corner. The macro clock pins are therefore fed about 50 ps ahead of the registers that launch into them, rather than padding the 1,370 macro inputs with hold buffers. Skew made of buffer delay shrinks to about 28 ps at FF, which leaves about 15 ps of hold slack with a 45 ps clock-to-output, so the skew is checked at FF after the tree.
+
+``rst_n`` is synchronous. It is registered once at the south edge, and that register resets every control flop in the next cycle and gates the handshake and status outputs. Data-path registers have no reset.
+
+Scan
+~~~~
+
+Every flop is replaced by an SDFH cell after synthesis and stitched by placement into 16 balanced chains, from ``scan_in[i]`` to ``scan_out[i]`` on the south edge. ``scan_en`` drives the scan multiplexers and the clock-gate test pins directly, so it is the one functional input without a pin register. The SRAMs are not scanned.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - input pin to its register
+     - 904.2 - 360 - 27 = 517 ps for the ingress, 427 ps for the other inputs, less the register's setup
+   * - register to output pin
+     - 904.2 - 400 - 27 = 477 ps for ``s_axis_tready``, 387 ps for the read data, 427 ps for status
+   * - register file read
+     - about 600 ps from the address register through decode and a 64:1 selection to the operand register
+   * - lane
+     - operand, partial products, final add and rounding, add and subtract with halving, write-back, at most 7 cycles
+   * - SRAM access
+     - address and data registers beside the bank pins, read data captured beside the bank
+
+The register file read is the widest path. Each read port is a 64-way selection over 32 bits and fans out into the twiddle multipliers, so the file and the two lanes are placed as one cluster.
+
+Floorplan
+---------
+
+The outline is a portrait rectangle of aspect 1.25:1 at 48% utilisation, counting standard cells and macros over the core. The macros take 8 x 16.72 x 84 + 33.25 x 84 = 14,029 um2. With the plan's estimate of the standard-cell area the core is about 200 um wide and 250 um high, and it is fixed at RTL freeze from the measured area.
+
+- Banks 0 to 3 stand in a row flush with the north edge of the core and banks 4 to 7 in a row flush with the south edge, both in the west half. Each row is two back-to-back pairs (R0 and MY), so the pins face the channels between and beside the pairs. The macros block M1 to M4 only, and M5 to M7 carry the crossbar over them.
+- The band between the two rows, the core height less 2 x 84 um, holds the crossbar and the despreader, with the ingress logic at its west end against the ingress pins.
+- The denoiser cluster (file between the two lanes, twiddle ROM beside them) is placed in a region east of the crossbar.
+- The result SRAM stands against the east edge in the north, pins facing west. Smoothing sits between the denoiser and it, and the read port and status registers sit at the east edge below it.
+- ``clk`` enters at the middle of the south edge, with reset and scan beside it.
+
+Power grid
+----------
+
+Rails are on M1 and M2, and straps on M8 and M9 cover the block, joined to the rails by via stacks. The M9 straps are the block's supply pins. Each macro gets M5 straps over its M4 supply pins, stacked up to M8. Signals use M2 to M7.
+
+The static IR drop is held to 3% of the supply on each rail, at the workload's power with 4 mW added for each 256x128 macro and 6 mW for the 256x256 macro. The macro share alone is 38 mW.
+
+Sign-off
+--------
+
+The block signs off with the machine's ``signoff`` command on ``signoff/adrift_ce.toml``, which includes the specification's limits. The project's own scripts measure what the command does not: utilisation and aspect ratio, pin sides, macro orientation, Vt mix, chain flush in a shift simulation, a four-state reset simulation, read latency and lane latency.
