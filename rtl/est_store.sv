@@ -1,0 +1,286 @@
+module est_store (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             scan_en,
+  input  logic [5:0]       ports,
+  input  logic [6:0]       rb_count,
+
+  input  logic             wr_valid,
+  input  logic [7:0]       wr_addr,
+  input  logic [1:0]       wr_even_pair,
+  input  logic [1:0]       wr_odd_pair,
+  input  logic [127:0]     wr_even_data,
+  input  logic [127:0]     wr_odd_data,
+
+  input  logic             tile_rd,
+  input  logic [7:0]       tile_rd_addr,
+  input  logic             tile_rd_half,
+  input  logic [2:0]       tile_rd_rot,
+  output logic [7:0][63:0] tile_rd_data,
+  input  logic             tile_wr_lo,
+  input  logic             tile_wr_hi,
+  input  logic [7:0]       tile_wr_addr,
+  input  logic [2:0]       tile_wr_rot,
+  input  logic [7:0]       tile_wr_mask,
+  input  logic [7:0][63:0] tile_wr_data,
+
+  input  logic             load_start,
+  output logic             load_done,
+  input  logic             pair_ready,
+  output logic             pair_start,
+  output logic             pair_occ_first,
+  output logic             pair_occ_last,
+  output logic             load_valid,
+  output logic [127:0]     load_data
+);
+
+  // pair loader, beat c reads samples 4c to 4c+3 of port p from banks (p mod 8 + 4c + i) mod 8
+  logic [1:0] last_tile;
+  logic [2:0] tiles;
+  logic       active_q;
+  logic       busy_q;
+  logic [4:0] port_q;
+  logic [1:0] antenna_q;
+  logic [3:0] beat_q;
+  logic [7:0] base_q;
+  logic       last_pair;
+  logic [2:0] beat_rot;
+
+  assign last_tile = 2'((ports - 6'd1) >> 3);
+  assign tiles = {1'b0, last_tile} + 3'd1;
+  assign pair_start = active_q && !busy_q && pair_ready;
+  assign pair_occ_first = port_q == 5'd0 && antenna_q == 2'd0;
+  assign last_pair = {1'b0, port_q} == ports - 6'd1 && antenna_q == 2'd3;
+  assign pair_occ_last = last_pair;
+  assign beat_rot = {port_q[2] ^ beat_q[0], port_q[1:0]};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      active_q <= 1'b0;
+      busy_q <= 1'b0;
+      port_q <= 5'd0;
+      antenna_q <= 2'd0;
+      beat_q <= 4'd0;
+      load_done <= 1'b0;
+    end else begin
+      load_done <= busy_q && beat_q == 4'd15 && last_pair;
+      if (load_start) begin
+        active_q <= 1'b1;
+        port_q <= 5'd0;
+        antenna_q <= 2'd0;
+      end else if (pair_start) begin
+        busy_q <= 1'b1;
+        beat_q <= 4'd0;
+      end else if (busy_q) begin
+        beat_q <= beat_q + 4'd1;
+        if (beat_q == 4'd15) begin
+          busy_q <= 1'b0;
+          antenna_q <= antenna_q + 2'd1;
+          port_q <= port_q + 5'(antenna_q == 2'd3);
+          if (last_pair)
+            active_q <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      base_q <= 8'd0;
+    else if (pair_start)
+      base_q <= {6'd0, port_q[4:3]};
+    else if (busy_q)
+      base_q <= base_q + {3'd0, tiles, 2'd0};
+  end
+
+  // sample lanes of this beat, turned to bank order
+  logic [7:0][8:0] sample_lanes;
+  logic [7:0][8:0] load_banks;
+
+  for (genvar sample = 0; sample < 8; sample++) begin : gen_sample
+    if (sample < 4) begin : gen_used
+      assign sample_lanes[sample] = {busy_q && {1'b0, beat_q, 2'(sample)} < rb_count,
+                                     base_q + 8'(sample) * {5'd0, tiles}};
+    end else begin : gen_unused
+      assign sample_lanes[sample] = 9'd0;
+    end
+  end
+
+  bank_xbar #(.WIDTH(9)) load_xbar (
+    .lanes_in (sample_lanes),
+    .amount   (3'd0 - beat_rot),
+    .lanes_out(load_banks)
+  );
+
+  // the read data comes back three cycles after the request
+  logic [3:1]      load_pipe_q;
+  logic [3:1][2:0] load_rot_q;
+  logic [3:1][1:0] load_antenna_q;
+  logic [3:1][3:0] load_mask_q;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      load_pipe_q <= '0;
+    else
+      load_pipe_q <= {load_pipe_q[2:1], busy_q};
+  end
+
+  always_ff @(posedge clk) begin
+    load_rot_q <= {load_rot_q[2:1], beat_rot};
+    load_antenna_q <= {load_antenna_q[2:1], antenna_q};
+    load_mask_q <= {load_mask_q[2:1], sample_lanes[3][8], sample_lanes[2][8], sample_lanes[1][8], sample_lanes[0][8]};
+  end
+
+  // tile write-back, turned from member to bank order
+  logic [7:0][63:0] write_banks;
+  logic [7:0][0:0]  write_mask;
+
+  bank_xbar #(.WIDTH(64)) write_xbar (
+    .lanes_in (tile_wr_data),
+    .amount   (3'd0 - tile_wr_rot),
+    .lanes_out(write_banks)
+  );
+
+  bank_xbar #(.WIDTH(1)) mask_xbar (
+    .lanes_in (tile_wr_mask),
+    .amount   (3'd0 - tile_wr_rot),
+    .lanes_out(write_mask)
+  );
+
+  // banks
+  logic [7:0][127:0] captured;
+
+  for (genvar bank = 0; bank < 8; bank++) begin : gen_bank
+    logic         ingress;
+    logic [127:0] ingress_data;
+    logic         tile_write;
+    logic         tile_stage;
+    logic         load_read;
+    logic         ce_q;
+    logic         we_q;
+    logic [7:0]   addr_q;
+    logic         low_enable;
+    logic         high_enable;
+    logic         low_clk;
+    logic         high_clk;
+    logic [63:0]  low_q;
+    logic [63:0]  high_q;
+    logic [127:0] rdata;
+    logic         read_q;
+    logic         capture_clk;
+    logic [127:0] capture_q;
+
+    assign ingress = wr_valid && (bank % 2 == 1 ? wr_odd_pair : wr_even_pair) == 2'(bank / 2);
+    assign ingress_data = bank % 2 == 1 ? wr_odd_data : wr_even_data;
+    assign tile_write = tile_wr_hi && write_mask[bank][0];
+    assign tile_stage = tile_wr_lo && write_mask[bank][0];
+    assign load_read = load_banks[bank][8];
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        ce_q <= 1'b0;
+        we_q <= 1'b0;
+        read_q <= 1'b0;
+      end else begin
+        ce_q <= ingress || tile_rd || tile_write || load_read;
+        we_q <= ingress || tile_write;
+        read_q <= ce_q && !we_q;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (ingress)
+        addr_q <= wr_addr;
+      else if (tile_rd)
+        addr_q <= tile_rd_addr;
+      else if (tile_wr_hi)
+        addr_q <= tile_wr_addr;
+      else
+        addr_q <= load_banks[bank][7:0];
+    end
+
+    // the despreader stages the low half one cycle before the write
+    assign low_enable = ingress || tile_stage;
+    assign high_enable = ingress || tile_write;
+
+    clock_gate low_gate (
+      .clk        (clk),
+      .enable     (low_enable),
+      .test_enable(scan_en),
+      .gated_clk  (low_clk)
+    );
+
+    clock_gate high_gate (
+      .clk        (clk),
+      .enable     (high_enable),
+      .test_enable(scan_en),
+      .gated_clk  (high_clk)
+    );
+
+    always_ff @(posedge low_clk) begin
+      low_q <= ingress ? ingress_data[63:0] : write_banks[bank];
+    end
+
+    always_ff @(posedge high_clk) begin
+      high_q <= ingress ? ingress_data[127:64] : write_banks[bank];
+    end
+
+    sram_256x128 sram (
+      .clk  (clk),
+      .ce   (ce_q),
+      .we   (we_q),
+      .addr (addr_q),
+      .wdata({high_q, low_q}),
+      .rdata(rdata)
+    );
+
+    clock_gate capture_gate (
+      .clk        (clk),
+      .enable     (read_q),
+      .test_enable(scan_en),
+      .gated_clk  (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk) begin
+      capture_q <= rdata;
+    end
+
+    assign captured[bank] = capture_q;
+
+    logic [3:0] requests;
+
+    assign requests = {ingress, tile_rd, tile_write, load_read};
+
+    bank_single_access: assert property (@(posedge clk) disable iff (rst) (requests & (requests - 4'd1)) == 4'd0);
+  end
+
+  // read lanes carry antennas 0 and 1 or 2 and 3, the loader then keeps one of them
+  logic             load_mode;
+  logic             half_select;
+  logic [7:0][63:0] read_lanes;
+  logic [7:0][63:0] member_lanes;
+
+  assign load_mode = load_pipe_q[3];
+  assign half_select = load_mode ? load_antenna_q[3][1] : tile_rd_half;
+
+  for (genvar bank = 0; bank < 8; bank++) begin : gen_lane
+    assign read_lanes[bank] = half_select ? captured[bank][127:64] : captured[bank][63:0];
+  end
+
+  bank_xbar #(.WIDTH(64)) read_xbar (
+    .lanes_in (read_lanes),
+    .amount   (load_mode ? load_rot_q[3] : tile_rd_rot),
+    .lanes_out(member_lanes)
+  );
+
+  assign tile_rd_data = member_lanes;
+  assign load_valid = load_pipe_q[3];
+
+  for (genvar sample = 0; sample < 4; sample++) begin : gen_load
+    assign load_data[32 * sample +: 32] = !load_mask_q[3][sample] ? 32'd0
+                                          : load_antenna_q[3][0] ? member_lanes[sample][63:32] : member_lanes[sample][31:0];
+  end
+
+  staging_apart: assert property (@(posedge clk) disable iff (rst) !(tile_wr_lo && (wr_valid || tile_wr_hi)));
+
+endmodule

@@ -1,0 +1,75 @@
+module regfile #(
+  parameter int READ_PORTS  = 4,
+  parameter int WRITE_PORTS = 4
+) (
+  input  logic                         clk,
+  input  logic                         scan_en,
+  input  logic [READ_PORTS-1:0][5:0]   read_addr,
+  output logic [READ_PORTS-1:0][5:0]   read_addr_q,
+  output logic [READ_PORTS-1:0][31:0]  read_data,
+  input  logic [WRITE_PORTS-1:0]       write_enable,
+  input  logic [WRITE_PORTS-1:0][5:0]  write_addr,
+  input  logic [WRITE_PORTS-1:0][31:0] write_data
+);
+
+  logic [31:0] entry [64];
+
+  // read ports; no wire may alias read_addr_q, or synthesis renames the rf_read start points
+  always_ff @(posedge clk) begin
+    read_addr_q <= read_addr;
+  end
+
+  for (genvar port = 0; port < READ_PORTS; port++) begin : gen_read
+    logic [63:0] select;
+    logic [31:0] data;
+
+    assign select = 64'd1 << read_addr_q[port];
+
+    always_comb begin
+      data = '0;
+      for (int index = 0; index < 64; index++) begin
+        data = data | ({32{select[index]}} & entry[index]);
+      end
+    end
+
+    assign read_data[port] = data;
+  end
+
+  // entries
+  for (genvar index = 0; index < 64; index++) begin : gen_entry
+    logic [WRITE_PORTS-1:0] hit;
+    logic [31:0] next_value;
+    logic gated_clk;
+    logic [31:0] value_q;
+
+    always_comb begin
+      next_value = '0;
+      for (int port = 0; port < WRITE_PORTS; port++) begin
+        hit[port] = write_enable[port] && write_addr[port] == 6'(index);
+        next_value = next_value | ({32{hit[port]}} & write_data[port]);
+      end
+    end
+
+    clock_gate gate (
+      .clk        (clk),
+      .enable     (|hit),
+      .test_enable(scan_en),
+      .gated_clk  (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      value_q <= next_value;
+    end
+
+    assign entry[index] = value_q;
+  end
+
+  // one write port per entry and cycle
+  for (genvar first = 0; first < WRITE_PORTS; first++) begin : gen_conflict
+    for (genvar second = first + 1; second < WRITE_PORTS; second++) begin : gen_pair
+      assert property (@(posedge clk)
+        !(write_enable[first] && write_enable[second] && write_addr[first] == write_addr[second]));
+    end
+  end
+
+endmodule
