@@ -1,0 +1,51 @@
+source flow/load.tcl
+load_stage $build_dir/4_scan.odb
+
+set block [ord::get_db_block]
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+# Buffers that repair adds inside the denoiser fence join its group, or legalisation would push
+# them out of the region.
+proc join_fence {} {
+  set block [ord::get_db_block]
+  foreach region [$block getRegions] {
+    set box [lindex [$region getBoundaries] 0]
+    set group [lindex [$region getGroups] 0]
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
+      lassign [$inst getLocation] x y
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        $group addInst $inst
+      }
+    }
+  }
+}
+
+# Timing-driven global placement is left off because its rebuffering ran for over an hour on this
+# netlist, against 12 minutes without it.
+# Congestion inflation may not raise any region above 80%, so that the register file stays routable.
+global_placement -density 0.62 -routability_driven -routability_max_density 0.8 -pad_left 1 -pad_right 1
+source flow/stitch.tcl
+
+# electrical repair
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design
+join_fence
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max > $build_dir/reports/5_place_before_repair.rpt
+
+# Timing repair, with SLVT allowed, takes most of the stage's time. CI sets PLACE_TIMING to 0 and
+# checks the structure of the placement without it.
+if {![info exists ::env(PLACE_TIMING)] || $::env(PLACE_TIMING)} {
+  repair_timing -setup
+  join_fence
+  detailed_placement
+}
+optimize_mirroring
+check_placement -verbose
+check_constraints
+
+write_db $build_dir/5_place.odb
+source flow/report.tcl

@@ -1,0 +1,28 @@
+include = "signoff/adrift_ce.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/1_synth.v"
+odb = "build/flow/final.odb"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tests/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tests/models/fakeram7_256x256.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after synthesis, and scan_en is low in functional mode"
