@@ -21,7 +21,7 @@ ORFS_RESULTS := $(BUILD)/orfs/results/asap7/adrift_ce/base
 OPENROAD := openroad -exit -no_splash -threads $(THREADS)
 COMMON := flow/load.tcl constraints/adrift_ce.sdc
 
-.PHONY: synth floorplan pdn scan place ci signoff-early clean-flow
+.PHONY: synth floorplan pdn scan place ci signoff-early check-floorplan clean-flow
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb

@@ -146,7 +146,7 @@ The latency runs from the transfer of the last RE beat to ``stat_done``. The den
    * - total
      - 33,980
 
-This is 37.6 us, against the limits of 40,000 cycles and 60 us (66,355 cycles). The budget assumes that the codebook search returns the result memory with ``cb_rd_done`` before the next occasion's first result word is due. At L = 1 the pairs take about 420 cycles each and the occasion about 54,000 cycles, over the limit, so L = 1 is not an option.
+This is 37.6 us, against the limits of 40,000 cycles and 60 us (66,355 cycles). The budget assumes that the codebook search returns the result memory with ``cb_rd_done`` before the next occasion's first result word is due. At L = 1 a pair takes 441 cycles and the occasion about 57,000 cycles, over the limit, so L = 1 is not an option.
 
 The issue order keeps dependent butterflies at least 8 cycles apart. The tightest boundaries are the first IDFT stage boundary and the last DFT stage boundary, where the span is widest, so a lane latency of 7 cycles never stalls. ``model/check_model.py`` checks the order against the latency declared in ``rtl/bfly_lane.sv``.
 
@@ -190,7 +190,7 @@ The register file read is the widest path. Each read port is a 64-way selection 
 Floorplan
 ---------
 
-The outline is a portrait rectangle of aspect 1.25:1 at 48% utilisation, counting standard cells and macros over the core. The macros take 8 x 16.72 x 84 + 33.25 x 84 = 14,029 um2. With the plan's estimate of the standard-cell area the core is about 200 um wide and 250 um high, and it is fixed at RTL freeze from the measured area.
+The outline is a portrait rectangle of aspect 1.25:1 at 48% utilisation, counting standard cells and macros over the core. The macros take 8 x 16.72 x 84 + 33.25 x 84 = 14,029 um2. With the first estimate of the standard-cell area the core was about 200 um wide and 250 um high. The floorplan stage derives it from the synthesized area, counting every flop at the size of its scan replacement. The current RTL gives 12,770 um2 of cells and a core of 211.2 x 263.5 um. The outline is fixed at RTL freeze.
 
 - Banks 0 to 3 stand in a row flush with the north edge of the core and banks 4 to 7 in a row flush with the south edge, both in the west half. Each row is two back-to-back pairs (R0 and MY), so the pins face the channels between and beside the pairs. The macros block M1 to M4 only, and M5 to M7 carry the crossbar over them.
 - The band between the two rows, the core height less 2 x 84 um, holds the crossbar and the despreader, with the ingress logic at its west end against the ingress pins.

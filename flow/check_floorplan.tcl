@@ -1,6 +1,3 @@
-# Holds the placed design and the flow's settings to the floorplan and scan targets.
-# Usage: openroad -exit flow/check_floorplan.tcl, with BUILD_DIR (default build/flow) and optionally DATABASE.
-
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/flow"}]
 set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$build_dir/5_place.odb"}]
 read_db $database

@@ -30,7 +30,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# core outline at 48% utilisation, 1.25 times as high as wide
+# core outline
 set core_area [expr {($cell_area + $macro_area) / 0.48}]
 set core_width [expr {0.432 * round(sqrt($core_area / 1.25) / 0.432)}]
 set core_height [expr {2.16 * round(1.25 * $core_width / 2.16)}]

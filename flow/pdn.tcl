@@ -18,7 +18,7 @@ add_pdn_connect -grid core -layers {M1 M2}
 # Rails join M9 through narrow via stacks, two cuts wide, so that M3 to M7 lose few tracks.
 add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch {0.114 0.114}
 
-# macros: M5 straps join the M4 supply pins, M8 straps join them to M9
+# M5 and M8 straps over every macro
 define_pdn_grid -name macros -macro -cells {fakeram_256x128 fakeram7_256x256} -voltage_domains CORE \
   -halo {1.08 1.08 1.08 1.08}
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.6 -pitch 4.32 -offset 1.08

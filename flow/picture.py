@@ -5,6 +5,7 @@ import klayout.db as db
 import klayout.lay as lay
 
 definition, picture = sys.argv[1:3]
+width, height = (int(size) for size in sys.argv[3:5]) if len(sys.argv) > 4 else (1200, 1500)
 platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 
 options = db.LoadLayoutOptions()
@@ -36,4 +37,4 @@ for layer in view.each_layer():
         layer.dither_pattern = 1
 
 view.zoom_fit()
-view.save_image(picture, 1200, 1500)
+view.save_image(picture, width, height)

@@ -38,8 +38,13 @@ report_worst_slack -max > $build_dir/reports/5_place_before_repair.rpt
 
 # Timing repair, with SLVT allowed, takes most of the stage's time. CI sets PLACE_TIMING to 0 and
 # checks the structure of the placement without it.
+# A first pass gives up near -150 ps. A second pass with 20 ps of margin went on to -85 ps.
 if {![info exists ::env(PLACE_TIMING)] || $::env(PLACE_TIMING)} {
   repair_timing -setup
+  join_fence
+  detailed_placement
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin 20
   join_fence
   detailed_placement
 }

@@ -1,5 +1,3 @@
-# placement figures: timing at SS with ideal clocks, cells, area, utilisation, Vt mix
-
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set reports $build_dir/reports

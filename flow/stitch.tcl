@@ -1,7 +1,3 @@
-# Scan flops are cut into 16 chains of equal length by their x position. Each chain climbs the west
-# half of its strip and comes back down the east half, so that it starts and ends near the south
-# edge, where the scan pins are.
-
 set block [ord::get_db_block]
 set chain_count 16
 
@@ -15,6 +11,8 @@ foreach inst [$block getInsts] {
 set flops [lsort -integer -index 0 $flops]
 set flop_count [llength $flops]
 
+# Chains are cut from the flops in order of x. Each climbs the west half of its strip and comes back
+# down the east half, so that it starts and ends near the scan pins on the south edge.
 set start 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set length [expr {$flop_count / $chain_count + ($chain < $flop_count % $chain_count)}]

@@ -1,0 +1,90 @@
+Runs
+====
+
+Each run that decided something is listed here, with a record where there is more to say. Timing is at SS (0.63 V, 100 C) with 5% OCV derates and 27 ps setup uncertainty. Before the clock tree, clocks are ideal and hold is reported for information only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - B1
+     - ``c06e392``
+     - bench and mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - `function-1.rst`
+   * - S1
+     - before ``c06e392``
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 26,701
+     - `synthesis-1.rst`
+   * - S2
+     - ``c06e392``
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 25,723
+     - `synthesis-1.rst`
+   * - P1
+     - before ``e312465``
+     - placement
+     - -1,428.2
+     - -6,186,257
+     - 9.8
+     - not run
+     - not run
+     - 28,117
+     - `place-1.rst`
+   * - P2
+     - ``e312465``, probe
+     - global placement
+     - -674.8
+     - -748,381
+     - not run
+     - not run
+     - not run
+     -
+     - `place-2.rst`
+   * - C1
+     - ``e312465``
+     - placement without timing repair (CI)
+     -
+     -
+     -
+     -
+     -
+     -
+     - `place-3.rst`
+   * - P3
+     - ``e312465``
+     - placement, global route
+     - -153.2
+     - -32,956
+     - 11.7
+     - 0
+     - not run
+     - 27,105
+     - `place-3.rst`
+
+Areas count standard cells and macros (14,029 um2 of macros). The DRC column stays empty until the first routed run.
