@@ -86,5 +86,15 @@ Each run that decided something is listed here, with a record where there is mor
      - not run
      - 27,105
      - `place-3.rst`
+   * - P4
+     - ``28fc8f2``
+     - placement
+     - -90.0
+     - -3,341
+     - 11.7
+     - not run
+     - not run
+     - 27,158
+     - `place-4.rst`
 
 Areas count standard cells and macros (14,029 um2 of macros). The DRC column stays empty until the first routed run.

@@ -8,23 +8,23 @@ The design is **not signed off**. It has been taken through placement. Clock tre
 
 ## Targets and results
 
-Figures are from commit `e312465` unless a row says otherwise. Run names refer to the table in [runs/index.rst](runs/index.rst).
+Figures are from commit `28fc8f2` unless a row says otherwise. Run names refer to the table in [runs/index.rst](runs/index.rst).
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| clock, setup at SS, 5% OCV, 27 ps uncertainty | 904.2 ps, WNS >= 0 | WNS -153.2 ps, TNS -32,956 ps, ideal clocks, placement | P3 | open |
-| placement milestone | WNS no worse than -45 ps | -153.2 ps | P3 | open |
-| register file read (`rf_read`) | one cycle | WNS -73.0 ps at placement | P3 | open |
+| clock, setup at SS, 5% OCV, 27 ps uncertainty | 904.2 ps, WNS >= 0 | WNS -90.0 ps, TNS -3,341 ps, ideal clocks, placement | P4 | open |
+| placement milestone | WNS no worse than -45 ps | -90.0 ps | P4 | open |
+| register file read (`rf_read`) | one cycle | met at placement, worst slack +32.5 ps | P4 | met at placement |
 | hold at FF | met | not run (no clock tree) | | open |
 | lane latency | at most 7 cycles | 6 cycles (`rtl/bfly_lane.sv`, checked by an assertion in every bench run) | B1 | met |
 | read latency | at most 4 cycles | 3 cycles, checked on every read in every bench run | B1 | met |
 | occasion latency, 32 ports, four antennas | 40,000 cycles and 60 us | 30,753 cycles, 27.8 us | B1 | met |
-| utilisation | 48% in a 1.25:1 rectangle | 49.1% of a 211.2 x 263.5 um core (1.247:1) after placement, 48.1% at the floorplan | P3 | met at the floorplan |
-| SLVT share | at most 28% of cells | 2.6% | P3 | met |
-| cells | about 52,000 (estimate) | 94,392 synthesized, 96,061 placed | S2, P3 | plan corrected |
+| utilisation | 48% in a 1.25:1 rectangle | 48.1% of a 211.2 x 263.5 um core (1.247:1) at the floorplan, 49.2% after placement | P4 | met at the floorplan |
+| SLVT share | at most 28% of cells | 4.3% | P4 | met |
+| cells | about 52,000 (estimate) | 94,392 synthesized, 96,373 placed | S2, P4 | plan corrected |
 | scan | 16 chains, every flop | 16 chains of 690 or 691 flops, 11,049 flops | C1 | met at placement |
-| routing layers | signals M1 to M7 | signals limited to M2 to M7 in the flow | P3 | set, not yet routed |
-| global route overflow | none | 0 on every layer | P3 | met |
+| routing layers | signals M1 to M7 | signals limited to M2 to M7 in the flow | P4 | set, not yet routed |
+| global route overflow | none | 0 on every layer, on the P3 placement | P3 | met |
 | static IR drop | 3% per rail | not run | | open |
 | DRC, LVS, antennas | clean | not run | | open |
 
@@ -36,7 +36,7 @@ Closed: the interface specification, the reference model and its checks, the RTL
 
 Open, in the order of the next work:
 
-- Setup at placement misses the -45 ps milestone by about 110 ps. The worst paths are the store's pair-load pipeline into the despreader, the register file's read selection, the lanes and the descrambler. They are analysed in [runs/place-3.rst](runs/place-3.rst).
+- Setup at placement misses the -45 ps milestone by 45 ps (WNS -90.0 ps). The worst paths carry quasi-static settings into the despreader, whose fanouts run to thousands of loads. They are analysed in [runs/place-3.rst](runs/place-3.rst) and [runs/place-4.rst](runs/place-4.rst).
 - Clock tree, timing repair after the tree, hold at FF, routing, GDS and every check of a whole sign-off run.
 - One surviving mutant in smoothing (a reset value of `band_valid_q`) needs a better test.
 - The project's own checks that the command does not make (a scan shift simulation through every chain, a four-state reset simulation and the Vt-mix script) are not written yet.
