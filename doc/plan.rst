@@ -201,7 +201,7 @@ The outline is a portrait rectangle of aspect 1.25:1 at 48% utilisation, countin
 Power grid
 ----------
 
-Rails are on M1 and M2, and straps on M8 and M9 cover the block, joined to the rails by via stacks. The M9 straps are the block's supply pins. Each macro gets M5 straps over its M4 supply pins, stacked up to M8. Signals use M2 to M7.
+Rails are on M1 and M2, and M9 straps cover the block, joined to the rails by narrow via stacks. The M9 straps are the block's supply pins. Each macro gets M5 straps over its M4 supply pins, joined by M8 straps to M9. M8 is kept to the macros, because M8 straps over the rows run parallel to the rails and block their via stacks (PDN-0178). Signals use M2 to M7.
 
 The static IR drop is held to 3% of the supply on each rail, at the workload's power with 4 mW added for each 256x128 macro and 6 mW for the 256x256 macro. The macro share alone is 38 mW.
 
