@@ -146,8 +146,8 @@ module adrift_ce import adrift_pkg::*; (
   // estimate store and despreading
   logic             tile_rd;
   logic [7:0]       tile_rd_addr;
-  logic             tile_rd_half;
-  logic [2:0]       tile_rd_rot;
+  logic             tile_rd_half_next;
+  logic [2:0]       tile_rd_rot_next;
   logic [7:0][63:0] tile_rd_data;
   logic             tile_wr_lo;
   logic             tile_wr_hi;
@@ -166,8 +166,8 @@ module adrift_ce import adrift_pkg::*; (
     .rb_count    (front.rb_count),
     .tile_rd     (tile_rd),
     .tile_rd_addr(tile_rd_addr),
-    .rd_half     (tile_rd_half),
-    .rd_rot      (tile_rd_rot),
+    .rd_half_next(tile_rd_half_next),
+    .rd_rot_next (tile_rd_rot_next),
     .rd_lanes    (tile_rd_data),
     .tile_wr_lo  (tile_wr_lo),
     .tile_wr_hi  (tile_wr_hi),
@@ -199,8 +199,8 @@ module adrift_ce import adrift_pkg::*; (
     .wr_odd_data   (wr_odd_data),
     .tile_rd       (tile_rd),
     .tile_rd_addr  (tile_rd_addr),
-    .tile_rd_half  (tile_rd_half),
-    .tile_rd_rot   (tile_rd_rot),
+    .tile_rd_half_next(tile_rd_half_next),
+    .tile_rd_rot_next (tile_rd_rot_next),
     .tile_rd_data  (tile_rd_data),
     .tile_wr_lo    (tile_wr_lo),
     .tile_wr_hi    (tile_wr_hi),

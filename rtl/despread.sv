@@ -8,8 +8,8 @@ module despread import adrift_pkg::*; (
   input  logic [6:0]      rb_count,
   output logic            tile_rd,
   output logic [7:0]      tile_rd_addr,
-  output logic            rd_half,
-  output logic [2:0]      rd_rot,
+  output logic            rd_half_next,
+  output logic [2:0]      rd_rot_next,
   input  logic [7:0][63:0] rd_lanes,
   output logic            tile_wr_lo,
   output logic            tile_wr_hi,
@@ -19,6 +19,20 @@ module despread import adrift_pkg::*; (
   output logic [7:0][63:0] tile_wr_data,
   output logic            done
 );
+
+  // local copies of the occasion settings, taken at start, so that the adders' masks and the
+  // round constant come from registers beside them rather than from the shared settings set
+  logic [5:0] ports_q;
+  logic [1:0] cdm_q;
+  logic [6:0] rb_count_q;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      ports_q <= ports;
+      cdm_q <= cdm;
+      rb_count_q <= rb_count;
+    end
+  end
 
   // a tile is read in one cycle and written back in the other, antennas 0 and 1
   // pass the network one cycle ahead of antennas 2 and 3
@@ -33,9 +47,9 @@ module despread import adrift_pkg::*; (
   logic [7:1] pipe_q;
   logic [7:1] pipe_last_q;
 
-  assign last_tile = 2'((ports - 6'd1) >> 3);
+  assign last_tile = 2'((ports_q - 6'd1) >> 3);
   assign issue = active_q && !phase_q;
-  assign issue_last = tile_q == last_tile && {1'b0, rb_q} == rb_count - 7'd1;
+  assign issue_last = tile_q == last_tile && {1'b0, rb_q} == rb_count_q - 7'd1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -78,18 +92,24 @@ module despread import adrift_pkg::*; (
   logic [2:0] write_rb_q;
   logic [7:0] write_address_q;
 
+  // the store registers the crossbar select a cycle ahead, so the data rotation is given as its
+  // next value
+  logic [2:0] data_rb_d;
+
+  assign data_rb_d = rst || start ? 3'd0
+                     : pipe_q[4] ? data_rb_q + 3'(data_tile_q == last_tile)
+                     : data_rb_q;
+
   always_ff @(posedge clk) begin
+    data_rb_q <= data_rb_d;
     if (rst || start) begin
       data_tile_q <= 2'd0;
-      data_rb_q <= 3'd0;
       write_tile_q <= 2'd0;
       write_rb_q <= 3'd0;
       write_address_q <= 8'd0;
     end else begin
-      if (pipe_q[4]) begin
+      if (pipe_q[4])
         data_tile_q <= data_tile_q == last_tile ? 2'd0 : data_tile_q + 2'd1;
-        data_rb_q <= data_rb_q + 3'(data_tile_q == last_tile);
-      end
       if (pipe_q[7]) begin
         write_tile_q <= write_tile_q == last_tile ? 2'd0 : write_tile_q + 2'd1;
         write_rb_q <= write_rb_q + 3'(write_tile_q == last_tile);
@@ -98,8 +118,8 @@ module despread import adrift_pkg::*; (
     end
   end
 
-  assign rd_half = pipe_q[4];
-  assign rd_rot = data_rb_q;
+  assign rd_half_next = pipe_q[3];
+  assign rd_rot_next = data_rb_d;
 
   // walsh network on member index k' + 2 l'; rnd_b adds 2^(b-1) to the first member
   // of each group on the way in, which reaches every output of the group with a plus sign
@@ -124,8 +144,8 @@ module despread import adrift_pkg::*; (
     for (genvar part = 0; part < 4; part++) begin : gen_part
       sum17_t round;
 
-      assign round = cdm == CDM_FD2 ? 17'sd1
-                     : cdm == CDM_4 ? (pair % 2 == 0 ? 17'sd2 : 17'sd0)
+      assign round = cdm_q == CDM_FD2 ? 17'sd1
+                     : cdm_q == CDM_4 ? (pair % 2 == 0 ? 17'sd2 : 17'sd0)
                      : (pair == 0 ? 17'sd4 : 17'sd0);
       assign base_in[pair][part] = sum17_t'(signed'(rd_lanes[2 * pair][16 * part +: 16])) + round;
     end
@@ -148,8 +168,8 @@ module despread import adrift_pkg::*; (
   logic wide4;
   logic wide8;
 
-  assign wide4 = cdm != CDM_FD2;
-  assign wide8 = cdm == CDM_8;
+  assign wide4 = cdm_q != CDM_FD2;
+  assign wide8 = cdm_q == CDM_8;
 
   for (genvar part = 0; part < 4; part++) begin : gen_part
     for (genvar member = 0; member < 8; member++) begin : gen_member
@@ -172,7 +192,7 @@ module despread import adrift_pkg::*; (
                                     : sum20_t'(mid_q[THIRD][part]) - sum20_t'(mid_q[member][part]);
 
       // rnd_b leaves -32768 to +32768, so only +32768 saturates
-      assign scaled[member][part] = stage2[member][part] >>> cdm;
+      assign scaled[member][part] = stage2[member][part] >>> cdm_q;
       assign result[member][part] = scaled[member][part][16:15] == 2'b01 ? 16'h7fff : scaled[member][part][15:0];
 
       estimate_range: assert property (@(posedge clk) disable iff (rst)
@@ -192,7 +212,7 @@ module despread import adrift_pkg::*; (
   // write back the members that the tile has, min(8, P - 8 t)
   logic [5:0] members;
 
-  assign members = ports - {1'b0, write_tile_q, 3'd0};
+  assign members = ports_q - {1'b0, write_tile_q, 3'd0};
   assign tile_wr_lo = pipe_q[6];
   assign tile_wr_hi = pipe_q[7];
   assign tile_wr_addr = write_address_q;

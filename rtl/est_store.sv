@@ -14,8 +14,8 @@ module est_store (
 
   input  logic             tile_rd,
   input  logic [7:0]       tile_rd_addr,
-  input  logic             tile_rd_half,
-  input  logic [2:0]       tile_rd_rot,
+  input  logic             tile_rd_half_next,
+  input  logic [2:0]       tile_rd_rot_next,
   output logic [7:0][63:0] tile_rd_data,
   input  logic             tile_wr_lo,
   input  logic             tile_wr_hi,
@@ -255,23 +255,22 @@ module est_store (
   end
 
   // read lanes carry antennas 0 and 1 or 2 and 3, the loader then keeps one of them
-  logic             load_mode;
-  logic             half_select;
-  logic [7:0][63:0] read_lanes;
+  logic             select_half;
+  logic [2:0]       select_rot;
   logic [7:0][63:0] member_lanes;
 
-  assign load_mode = load_pipe_q[3];
-  assign half_select = load_mode ? load_antenna_q[3][1] : tile_rd_half;
+  assign select_half = load_pipe_q[2] ? load_antenna_q[2][1] : tile_rd_half_next;
+  assign select_rot = load_pipe_q[2] ? load_rot_q[2] : tile_rd_rot_next;
 
-  for (genvar bank = 0; bank < 8; bank++) begin : gen_lane
-    assign read_lanes[bank] = half_select ? captured[bank][127:64] : captured[bank][63:0];
+  for (genvar lane = 0; lane < 8; lane++) begin : gen_read
+    read_lane #(.LANE(lane)) read_xbar (
+      .clk        (clk),
+      .select_half(select_half),
+      .select_rot (select_rot),
+      .captured   (captured),
+      .lane_data  (member_lanes[lane])
+    );
   end
-
-  bank_xbar #(.WIDTH(64)) read_xbar (
-    .lanes_in (read_lanes),
-    .amount   (load_mode ? load_rot_q[3] : tile_rd_rot),
-    .lanes_out(member_lanes)
-  );
 
   assign tile_rd_data = member_lanes;
   assign load_valid = load_pipe_q[3];
@@ -282,5 +281,44 @@ module est_store (
   end
 
   staging_apart: assert property (@(posedge clk) disable iff (rst) !(tile_wr_lo && (wr_valid || tile_wr_hi)));
+
+endmodule
+
+// one output lane of the read crossbar, lane i taking bank (i + rotation) mod 8
+module read_lane #(
+  parameter int LANE = 0
+) (
+  input  logic              clk,
+  input  logic              select_half,
+  input  logic [2:0]        select_rot,
+  input  logic [7:0][127:0] captured,
+  output logic [63:0]       lane_data
+);
+
+  // The select is decoded a cycle ahead into a one-hot register of this lane's own, because one
+  // shared select spread over the whole crossbar took 400 ps of wire buffers.
+  logic [2:0]        bank;
+  logic [1:0][7:0]   select_q;
+  logic [63:0][15:0] terms;
+
+  assign bank = 3'(LANE) + select_rot;
+
+  always_ff @(posedge clk) begin
+    for (int half = 0; half < 2; half++) begin
+      for (int source = 0; source < 8; source++) begin
+        select_q[half][source] <= select_half == 1'(half) && bank == 3'(source);
+      end
+    end
+  end
+
+  // an and-or per bit, reduced as a tree
+  for (genvar bit_index = 0; bit_index < 64; bit_index++) begin : gen_bit
+    for (genvar half = 0; half < 2; half++) begin : gen_half
+      for (genvar source = 0; source < 8; source++) begin : gen_source
+        assign terms[bit_index][8 * half + source] = select_q[half][source] && captured[source][64 * half + bit_index];
+      end
+    end
+    assign lane_data[bit_index] = |terms[bit_index];
+  end
 
 endmodule
