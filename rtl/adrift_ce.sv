@@ -152,7 +152,7 @@ module adrift_ce import adrift_pkg::*; (
   logic             tile_wr_lo;
   logic             tile_wr_hi;
   logic [7:0]       tile_wr_addr;
-  logic [2:0]       tile_wr_rot;
+  logic [2:0]       tile_wr_rot_next;
   logic [7:0]       tile_wr_mask;
   logic [7:0][63:0] tile_wr_data;
 
@@ -172,7 +172,7 @@ module adrift_ce import adrift_pkg::*; (
     .tile_wr_lo  (tile_wr_lo),
     .tile_wr_hi  (tile_wr_hi),
     .tile_wr_addr(tile_wr_addr),
-    .tile_wr_rot (tile_wr_rot),
+    .tile_wr_rot_next(tile_wr_rot_next),
     .tile_wr_mask(tile_wr_mask),
     .tile_wr_data(tile_wr_data),
     .done        (spread_done)
@@ -205,7 +205,7 @@ module adrift_ce import adrift_pkg::*; (
     .tile_wr_lo    (tile_wr_lo),
     .tile_wr_hi    (tile_wr_hi),
     .tile_wr_addr  (tile_wr_addr),
-    .tile_wr_rot   (tile_wr_rot),
+    .tile_wr_rot_next (tile_wr_rot_next),
     .tile_wr_mask  (tile_wr_mask),
     .tile_wr_data  (tile_wr_data),
     .load_start    (load_start),

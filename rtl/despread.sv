@@ -14,7 +14,7 @@ module despread import adrift_pkg::*; (
   output logic            tile_wr_lo,
   output logic            tile_wr_hi,
   output logic [7:0]      tile_wr_addr,
-  output logic [2:0]      tile_wr_rot,
+  output logic [2:0]      tile_wr_rot_next,
   output logic [7:0]      tile_wr_mask,
   output logic [7:0][63:0] tile_wr_data,
   output logic            done
@@ -92,27 +92,32 @@ module despread import adrift_pkg::*; (
   logic [2:0] write_rb_q;
   logic [7:0] write_address_q;
 
-  // the store registers the crossbar select a cycle ahead, so the data rotation is given as its
-  // next value
+  // the store registers the crossbar selects a cycle ahead, so both rotations are given as their
+  // next values
   logic [2:0] data_rb_d;
 
   assign data_rb_d = rst || start ? 3'd0
                      : pipe_q[4] ? data_rb_q + 3'(data_tile_q == last_tile)
                      : data_rb_q;
 
+  logic [2:0] write_rb_d;
+
+  assign write_rb_d = rst || start ? 3'd0
+                      : pipe_q[7] ? write_rb_q + 3'(write_tile_q == last_tile)
+                      : write_rb_q;
+
   always_ff @(posedge clk) begin
     data_rb_q <= data_rb_d;
+    write_rb_q <= write_rb_d;
     if (rst || start) begin
       data_tile_q <= 2'd0;
       write_tile_q <= 2'd0;
-      write_rb_q <= 3'd0;
       write_address_q <= 8'd0;
     end else begin
       if (pipe_q[4])
         data_tile_q <= data_tile_q == last_tile ? 2'd0 : data_tile_q + 2'd1;
       if (pipe_q[7]) begin
         write_tile_q <= write_tile_q == last_tile ? 2'd0 : write_tile_q + 2'd1;
-        write_rb_q <= write_rb_q + 3'(write_tile_q == last_tile);
         write_address_q <= write_address_q + 8'd1;
       end
     end
@@ -216,7 +221,7 @@ module despread import adrift_pkg::*; (
   assign tile_wr_lo = pipe_q[6];
   assign tile_wr_hi = pipe_q[7];
   assign tile_wr_addr = write_address_q;
-  assign tile_wr_rot = write_rb_q;
+  assign tile_wr_rot_next = write_rb_d;
   assign tile_wr_data = dout_q;
 
   for (genvar member = 0; member < 8; member++) begin : gen_mask

@@ -20,7 +20,7 @@ module est_store (
   input  logic             tile_wr_lo,
   input  logic             tile_wr_hi,
   input  logic [7:0]       tile_wr_addr,
-  input  logic [2:0]       tile_wr_rot,
+  input  logic [2:0]       tile_wr_rot_next,
   input  logic [7:0]       tile_wr_mask,
   input  logic [7:0][63:0] tile_wr_data,
 
@@ -131,22 +131,6 @@ module est_store (
     load_mask_q <= {load_mask_q[2:1], sample_lanes[3][8], sample_lanes[2][8], sample_lanes[1][8], sample_lanes[0][8]};
   end
 
-  // tile write-back, turned from member to bank order
-  logic [7:0][63:0] write_banks;
-  logic [7:0][0:0]  write_mask;
-
-  bank_xbar #(.WIDTH(64)) write_xbar (
-    .lanes_in (tile_wr_data),
-    .amount   (3'd0 - tile_wr_rot),
-    .lanes_out(write_banks)
-  );
-
-  bank_xbar #(.WIDTH(1)) mask_xbar (
-    .lanes_in (tile_wr_mask),
-    .amount   (3'd0 - tile_wr_rot),
-    .lanes_out(write_mask)
-  );
-
   // banks
   logic [7:0][127:0] captured;
 
@@ -169,11 +153,23 @@ module est_store (
     logic         read_q;
     logic         capture_clk;
     logic [127:0] capture_q;
+    logic [63:0]  write_data;
+    logic         write_mask;
 
     assign ingress = wr_valid && (bank % 2 == 1 ? wr_odd_pair : wr_even_pair) == 2'(bank / 2);
     assign ingress_data = bank % 2 == 1 ? wr_odd_data : wr_even_data;
-    assign tile_write = tile_wr_hi && write_mask[bank][0];
-    assign tile_stage = tile_wr_lo && write_mask[bank][0];
+
+    write_lane #(.BANK(bank)) write_xbar (
+      .clk       (clk),
+      .rot_next  (tile_wr_rot_next),
+      .lanes     (tile_wr_data),
+      .lane_mask (tile_wr_mask),
+      .write_data(write_data),
+      .write_mask(write_mask)
+    );
+
+    assign tile_write = tile_wr_hi && write_mask;
+    assign tile_stage = tile_wr_lo && write_mask;
     assign load_read = load_banks[bank][8];
 
     always_ff @(posedge clk) begin
@@ -218,11 +214,11 @@ module est_store (
     );
 
     always_ff @(posedge low_clk) begin
-      low_q <= ingress ? ingress_data[63:0] : write_banks[bank];
+      low_q <= ingress ? ingress_data[63:0] : write_data;
     end
 
     always_ff @(posedge high_clk) begin
-      high_q <= ingress ? ingress_data[127:64] : write_banks[bank];
+      high_q <= ingress ? ingress_data[127:64] : write_data;
     end
 
     sram_256x128 sram (
@@ -320,5 +316,42 @@ module read_lane #(
     end
     assign lane_data[bit_index] = |terms[bit_index];
   end
+
+endmodule
+
+// write-back input of one bank, which takes member (bank - rotation) mod 8
+module write_lane #(
+  parameter int BANK = 0
+) (
+  input  logic             clk,
+  input  logic [2:0]       rot_next,
+  input  logic [7:0][63:0] lanes,
+  input  logic [7:0]       lane_mask,
+  output logic [63:0]      write_data,
+  output logic             write_mask
+);
+
+  // The rotation is decoded a cycle ahead into a one-hot register of this bank's own, as the read
+  // lanes do.
+  logic [2:0]       member;
+  logic [7:0]       member_q;
+  logic [63:0][7:0] terms;
+
+  assign member = 3'(BANK) - rot_next;
+
+  always_ff @(posedge clk) begin
+    for (int source = 0; source < 8; source++) begin
+      member_q[source] <= member == 3'(source);
+    end
+  end
+
+  for (genvar bit_index = 0; bit_index < 64; bit_index++) begin : gen_bit
+    for (genvar source = 0; source < 8; source++) begin : gen_source
+      assign terms[bit_index][source] = member_q[source] && lanes[source][bit_index];
+    end
+    assign write_data[bit_index] = |terms[bit_index];
+  end
+
+  assign write_mask = |(member_q & lane_mask);
 
 endmodule
