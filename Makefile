@@ -21,33 +21,83 @@ ORFS_RESULTS := $(BUILD)/orfs/results/asap7/adrift_ce/base
 OPENROAD := openroad -exit -no_splash -threads $(THREADS)
 COMMON := flow/load.tcl constraints/adrift_ce.sdc
 
-.PHONY: synth floorplan pdn scan place ci signoff-early check-floorplan clean-flow
+.PHONY: synth floorplan pdn scan place tree cts grt route gds ci signoff signoff-early check-floorplan clean-flow FORCE
+
+# A stage depends on a stamp that holds the checksums of its own inputs. The stamp is rewritten
+# only when they change, so a fresh checkout over a kept build folder rebuilds nothing.
+define stamp
+$(BUILD)/stamps/$(1).sha: FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call stamp,synth,$(RTL) design.json flow/config.mk constraints/adrift_ce.sdc))
+$(eval $(call stamp,floorplan,flow/floorplan.tcl $(COMMON)))
+$(eval $(call stamp,pdn,flow/pdn.tcl $(COMMON)))
+$(eval $(call stamp,scan,flow/scan.tcl $(COMMON)))
+$(eval $(call stamp,place,flow/place.tcl flow/stitch.tcl flow/report.tcl $(COMMON)))
+$(eval $(call stamp,tree,flow/cts.tcl flow/clock_report.tcl flow/report.tcl $(COMMON)))
+$(eval $(call stamp,cts,flow/cts_repair.tcl flow/clock_report.tcl flow/report.tcl $(COMMON)))
+$(eval $(call stamp,grt,flow/grt.tcl flow/clock_report.tcl flow/report.tcl $(COMMON)))
+$(eval $(call stamp,route,flow/route.tcl flow/clock_report.tcl flow/report.tcl flow/picture.py $(COMMON)))
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
 scan: $(BUILD)/4_scan.odb
 place: $(BUILD)/5_place.odb
+tree: $(BUILD)/6_tree.odb
+cts: $(BUILD)/6_cts.odb
+grt: $(BUILD)/7_grt.odb
+route: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
 
-$(BUILD)/1_synth.v: $(RTL) design.json flow/config.mk constraints/adrift_ce.sdc
+$(BUILD)/1_synth.v: $(BUILD)/stamps/synth.sha
 	mkdir -p $(BUILD)/logs $(BUILD)/reports
 	$(ORFS) clean_synth
 	$(ORFS) synth
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
 	cp $(BUILD)/orfs/reports/asap7/adrift_ce/base/synth_stat.txt $(BUILD)/reports/1_synth_stat.txt
 
-$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v flow/floorplan.tcl $(COMMON)
+$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v $(BUILD)/stamps/floorplan.sha
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(BUILD)/logs/2_floorplan.log
 
-$(BUILD)/3_pdn.odb: $(BUILD)/2_floorplan.odb flow/pdn.tcl $(COMMON)
+$(BUILD)/3_pdn.odb: $(BUILD)/2_floorplan.odb $(BUILD)/stamps/pdn.sha
 	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(BUILD)/logs/3_pdn.log
 
-$(BUILD)/4_scan.odb: $(BUILD)/3_pdn.odb flow/scan.tcl $(COMMON)
+$(BUILD)/4_scan.odb: $(BUILD)/3_pdn.odb $(BUILD)/stamps/scan.sha
 	$(OPENROAD) flow/scan.tcl 2>&1 | tee $(BUILD)/logs/4_scan.log
 
-$(BUILD)/5_place.odb: $(BUILD)/4_scan.odb flow/place.tcl flow/stitch.tcl flow/report.tcl $(COMMON)
+$(BUILD)/5_place.odb: $(BUILD)/4_scan.odb $(BUILD)/stamps/place.sha
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/logs/5_place.log
 	$(PYTHON_EXE) flow/picture.py $(BUILD)/5_place.def $(BUILD)/reports/5_place.png
+
+$(BUILD)/6_tree.odb: $(BUILD)/5_place.odb $(BUILD)/stamps/tree.sha
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/6_tree.log
+
+$(BUILD)/6_cts.odb: $(BUILD)/6_tree.odb $(BUILD)/stamps/cts.sha
+	$(OPENROAD) flow/cts_repair.tcl 2>&1 | tee $(BUILD)/logs/6_cts.log
+
+$(BUILD)/7_grt.odb: $(BUILD)/6_cts.odb $(BUILD)/stamps/grt.sha
+	$(OPENROAD) flow/grt.tcl 2>&1 | tee $(BUILD)/logs/7_grt.log
+
+$(BUILD)/final.odb: $(BUILD)/7_grt.odb $(BUILD)/stamps/route.sha
+	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/logs/8_route.log
+	$(PYTHON_EXE) flow/picture.py $(BUILD)/final.def $(BUILD)/reports/final.png
+
+# The GDS is streamed by the stock flow's merge step, from the DEF in its results folder so that
+# the vias are found. Both cell flavours are named so that the SLVT cells get their layouts.
+$(BUILD)/final.gds: $(BUILD)/final.odb
+	mkdir -p $(ORFS_RESULTS) $(BUILD)/orfs/logs/asap7/adrift_ce/base
+	cp $(BUILD)/final.def $(ORFS_RESULTS)/6_final.def
+	$(ORFS) ASAP7_USE_VT='LVT SLVT' do-gds
+	cp $(ORFS_RESULTS)/6_final.gds $@
+
+# The whole sign-off: every stage to GDS in build/flow, the sign-off command and the own checks.
+signoff:
+	$(MAKE) --no-print-directory gds BUILD=build/flow THREADS=8
+	bash flow/signoff.sh
 
 signoff-early: $(BUILD)/5_place.odb
 	signoff run signoff/adrift_ce.toml --early $(BUILD)/5_place.odb --out $(BUILD)/../signoff-early

@@ -54,8 +54,8 @@ Units
      - ``descramble``, ``gold_seq``
      - Gold sequences of the four symbol slots, multiplication by the conjugate QPSK symbol
    * - estimate store
-     - ``est_store``, ``bank_xbar``, ``sram_256x128``
-     - eight banks, rotating crossbar, bank address and data registers, read capture registers, bank write clock gates
+     - ``est_store``, ``bank_xbar``, ``read_lane``, ``write_lane``, ``sram_256x128``
+     - eight banks, rotating crossbars, bank address and data registers, read capture registers, bank write clock gates
    * - despreader
      - ``despread``
      - 8-point Walsh network on one tile per pass, written back in place
@@ -105,6 +105,8 @@ Memories
      - 32 x 32 bits, generated from ``model/twiddle.py``
 
 The kit macros are single-port and have no write mask. The kit's simulation models OR a write into the old word, so the project keeps its own models under the kit's module names in ``tests/models/``, in which a write replaces the word and a read with ``ce_in`` low returns unknown data. Both macros have a typical-only Liberty view. Their arcs carry a 10% derate in every corner, and every figure that depends on them is an estimate.
+
+The tile crossbars of the store take their rotation from registers beside their multiplexers. Each read lane (``read_lane``) and each bank's write input (``write_lane``) decodes the next cycle's rotation into a one-hot register of its own, and the despreader gives the rotations one cycle ahead. One shared select, fanned out to about 1,500 multiplexer inputs across the band, cost 400 ps of wire buffers in placement P4.
 
 Store access schedule
 ~~~~~~~~~~~~~~~~~~~~~
@@ -157,14 +159,14 @@ There is one clock, ``clk``, and no crossing. Mode ``func`` times it at 904.2 ps
 
 Clock gates (``ICGx2_ASAP7_75t_L`` behind ``clock_gate``) sit on each of the 64 register-file entries, enabled by the write-port address match, and on each bank's write-data register. Their test enable is ``scan_en``.
 
-The SRAM inputs need 50 ps of hold at every corner. The macro clock pins are therefore fed about 50 ps ahead of the registers that launch into them, rather than padding the 1,370 macro inputs with hold buffers. Skew made of buffer delay shrinks to about 28 ps at FF, which leaves about 15 ps of hold slack with a 45 ps clock-to-output, so the skew is checked at FF after the tree.
+The SRAM inputs need 50 ps of hold at every corner. The plan was to feed the macro clock pins ahead of the registers that launch into them, rather than pad the 1,370 macro inputs with hold buffers. A first attempt hung each SRAM clock pin on the register tree after it was built, one buffer above the leaf of its earliest launching register. The long wire to the macro then delayed that whole subtree, and the SRAMs ended up to 288 ps late at SS (trial T1 in the run records). The tree builder's own macro tree is used instead. It clocks the SRAMs within 26 to 152 ps after their earliest launching registers at SS, so hold repair pads the SRAM inputs. ``flow/clock_report.tcl`` reports each SRAM's arrival against its launching registers at SS and FF after every stage from the tree on, and the skew at FF on the SRAM inputs stays a checked item.
 
 ``rst_n`` is synchronous. It is registered once at the south edge, and that register resets every control flop in the next cycle and gates the handshake and status outputs. Data-path registers have no reset.
 
 Scan
 ~~~~
 
-Every flop is replaced by an SDFH cell after synthesis and stitched by placement into 16 balanced chains, from ``scan_in[i]`` to ``scan_out[i]`` on the south edge. ``scan_en`` drives the scan multiplexers and the clock-gate test pins directly, so it is the one functional input without a pin register. The SRAMs are not scanned.
+Every flop is replaced by an SDFH cell after synthesis and stitched by placement into 16 balanced chains, from ``scan_in[i]`` to ``scan_out[i]`` on the south edge. Each chain reaches its output through an AND with ``scan_en``, so ``scan_out`` is low in functional mode, as in the RTL, and never unknown after reset. ``scan_en`` drives the scan multiplexers and the clock-gate test pins directly, so it is the one functional input without a pin register. The SRAMs are not scanned.
 
 Timing budgets
 --------------
@@ -190,7 +192,7 @@ The register file read is the widest path. Each read port is a 64-way selection 
 Floorplan
 ---------
 
-The outline is a portrait rectangle of aspect 1.25:1 at 48% utilisation, counting standard cells and macros over the core. The macros take 8 x 16.72 x 84 + 33.25 x 84 = 14,029 um2. With the first estimate of the standard-cell area the core was about 200 um wide and 250 um high. The floorplan stage derives it from the synthesized area, counting every flop at the size of its scan replacement. The current RTL gives 12,770 um2 of cells and a core of 211.2 x 263.5 um. The outline is fixed at RTL freeze.
+The outline is a portrait rectangle of aspect 1.25:1 at 48% utilisation, counting standard cells and macros over the core. The macros take 8 x 16.72 x 84 + 33.25 x 84 = 14,029 um2. With the first estimate of the standard-cell area the core was about 200 um wide and 250 um high. It was derived from the synthesized area, counting every flop at the size of its scan replacement, and is frozen with the RTL at commit ``5a00112``: 13,245.8 um2 of cells and 14,028.8 um2 of macros give a core of 213.408 x 265.680 um (48.1%, 1.245:1) inside a die of 217.728 x 270.000 um. The core width is a whole number of M4 pitch pairs (0.432 um) and the height a whole number of row pairs (2.16 um).
 
 - Banks 0 to 3 stand in a row flush with the north edge of the core and banks 4 to 7 in a row flush with the south edge, both in the west half. Each row is two back-to-back pairs (R0 and MY), so the pins face the channels between and beside the pairs. The macros block M1 to M4 only, and M5 to M7 carry the crossbar over them.
 - The band between the two rows, the core height less 2 x 84 um, holds the crossbar and the despreader, with the ingress logic at its west end against the ingress pins.
@@ -204,6 +206,11 @@ Power grid
 Rails are on M1 and M2, and M9 straps cover the block, joined to the rails by narrow via stacks. The M9 straps are the block's supply pins. Each macro gets M5 straps over its M4 supply pins, joined by M8 straps to M9. M8 is kept to the macros, because M8 straps over the rows run parallel to the rails and block their via stacks (PDN-0178). Signals use M2 to M7.
 
 The static IR drop is held to 3% of the supply on each rail, at the workload's power with 4 mW added for each 256x128 macro and 6 mW for the 256x256 macro. The macro share alone is 38 mW.
+
+RTL freeze
+----------
+
+The RTL and the outline are frozen at commit ``5a00112``, after the two crossbar changes that placement called for. From there on an RTL change needs a reason from a report, a review or a failing test, and its record in ``runs/``.
 
 Sign-off
 --------

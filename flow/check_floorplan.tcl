@@ -195,7 +195,7 @@ foreach net [$block getNets] {
 }
 verdict [expr {$high == 0}] "no signal wire above M7 ($high found)"
 
-# scan chains, traced through any buffers that repair put on them
+# scan chains, traced through any buffers that repair put on them and the scan_out gates
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -213,7 +213,8 @@ proc next_in_chain {net} {
       if {[$iterm isOutputSignal]} continue
       if {$pin eq "SI"} {
         lappend found $inst
-      } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+                || ($pin eq "A" && [string match scan_out_gate_* [$inst getName]])} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend nets [$output getNet]
@@ -268,6 +269,18 @@ foreach inst [$block getInsts] {
   if {[regexp {^DFF} [[$inst getMaster] getName]]} { incr plain }
 }
 verdict [expr {$plain == 0}] "no flop without scan ($plain found)"
+
+# threshold voltage mix, over standard cells without taps and fill
+set logic_cells 0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP" || [regexp {^(FILLER|DECAP)} [$master getName]]} continue
+  incr logic_cells
+  if {[string match *_SL [$master getName]]} { incr slvt_cells }
+}
+set slvt_share [expr {100.0 * $slvt_cells / $logic_cells}]
+verdict [expr {$slvt_share <= 28.0}] [format "SLVT %.1f%% of %d cells (at most 28%%)" $slvt_share $logic_cells]
 
 puts "check_floorplan: $passes passed, $failures failed"
 if {$failures} {

@@ -31,9 +31,11 @@ foreach inst [$block getInsts] {
 }
 
 # core outline
-set core_area [expr {($cell_area + $macro_area) / 0.48}]
-set core_width [expr {0.432 * round(sqrt($core_area / 1.25) / 0.432)}]
-set core_height [expr {2.16 * round(1.25 * $core_width / 2.16)}]
+# The outline is frozen with the RTL. It was derived from the synthesized area of commit 5a00112 at
+# 48% and 1.25:1, counting flops at their scan size, with the width on the M4 pitch pair (0.432 um)
+# and the height on pairs of rows (2.16 um).
+set core_width 213.408
+set core_height 265.680
 set margin 2.16
 set core_left $margin
 set core_bottom $margin

@@ -4,23 +4,6 @@ load_stage $build_dir/4_scan.odb
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M2-M7
 
-# Buffers that repair adds inside the denoiser fence join its group, or legalisation would push
-# them out of the region.
-proc join_fence {} {
-  set block [ord::get_db_block]
-  foreach region [$block getRegions] {
-    set box [lindex [$region getBoundaries] 0]
-    set group [lindex [$region getGroups] 0]
-    foreach inst [$block getInsts] {
-      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
-      lassign [$inst getLocation] x y
-      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-        $group addInst $inst
-      }
-    }
-  }
-}
-
 # Timing-driven global placement is left off because its rebuffering ran for over an hour on this
 # netlist, against 12 minutes without it.
 # Congestion inflation may not raise any region above 80%, so that the register file stays routable.
@@ -53,4 +36,6 @@ check_placement -verbose
 check_constraints
 
 write_db $build_dir/5_place.odb
+write_def $build_dir/5_place.def
+estimate_parasitics -placement
 source flow/report.tcl

@@ -5,7 +5,8 @@ set reports $build_dir/reports
 proc group_slack {group} {
   set worst ""
   set total 0.0
-  foreach path_end [find_timing_paths -path_group $group -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+  global slow
+  foreach path_end [find_timing_paths {*}$slow -path_group $group -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
     set slack [sta::time_sta_ui [$path_end slack]]
     if {$worst eq "" || $slack < $worst} {
       set worst $slack
@@ -17,12 +18,15 @@ proc group_slack {group} {
   return [list $worst $total]
 }
 
-estimate_parasitics -placement
-report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $reports/5_place_setup.rpt
-report_checks -path_delay max -path_group rf_read -group_path_count 5 -fields {slew capacitance fanout} -digits 1 \
-  > $reports/5_place_rf_read.rpt
-report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/5_place_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_place_electrical.rpt
+if {![info exists stage]} {
+  set stage 5_place
+}
+set slow [expr {[llength $corners] > 1 ? {-corner ss} : {}}]
+report_checks -path_delay max {*}$slow -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $reports/${stage}_setup.rpt
+report_checks -path_delay max {*}$slow -path_group rf_read -group_path_count 5 -fields {slew capacitance fanout} -digits 1 \
+  > $reports/${stage}_rf_read.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/${stage}_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.rpt
 
 set cells 0
 set taps 0
@@ -35,6 +39,8 @@ foreach inst [$block getInsts] {
   set area [expr {double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
+  } elseif {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+    continue
   } elseif {[$master getType] eq "CORE_WELLTAP"} {
     incr taps
     set tap_area [expr {$tap_area + $area}]
@@ -49,9 +55,11 @@ foreach inst [$block getInsts] {
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $micron / $micron}]
 
-set figures [open $reports/5_place_figures.txt w]
+set figures [open $reports/${stage}_figures.txt w]
 lassign [group_slack clk] worst total
 puts $figures [format "setup_wns_ps %.1f" [expr {min($worst, [sta::time_sta_ui [sta::worst_slack_cmd max]])}]]
+puts $figures [format "setup_violations %d" [sta::endpoint_violation_count max]]
+puts $figures [format "hold_violations %d" [sta::endpoint_violation_count min]]
 puts $figures [format "setup_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 lassign [group_slack rf_read] worst total
 puts $figures [format "rf_read_wns_ps %.1f" $worst]
@@ -65,6 +73,4 @@ puts $figures [format "macro_area_um2 %.1f" $macro_area]
 puts $figures [format "core_um %.3f %.3f" [expr {double([$core dx]) / $micron}] [expr {double([$core dy]) / $micron}]]
 puts $figures [format "utilisation_pct %.1f" [expr {100 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
 close $figures
-puts [exec cat $reports/5_place_figures.txt]
-
-write_def $build_dir/5_place.def
+puts [exec cat $reports/${stage}_figures.txt]

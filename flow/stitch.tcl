@@ -1,5 +1,33 @@
+set db [ord::get_db]
 set block [ord::get_db_block]
+set core [$block getCoreArea]
+set scan_enable [[$block findBTerm scan_en] getNet]
 set chain_count 16
+
+# A net that lost its last load takes its driver with it, back through buffers to the tie cell.
+proc remove_dead_drivers {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0 || $driver eq "" || ![regexp {^(TIE|BUF)} [[$driver getMaster] getName]]} {
+      return
+    }
+    set upstream "NULL"
+    if {[string match BUF* [[$driver getMaster] getName]]} {
+      set upstream [[$driver findITerm A] getNet]
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $upstream
+  }
+}
 
 set flops {}
 foreach inst [$block getInsts] {
@@ -40,17 +68,22 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
   }
 
-  # the chain end replaces the constant that the RTL drives onto scan_out
+  # The chain end replaces the constant that the RTL drives onto scan_out, through an AND with
+  # scan_en, so that scan_out stays low in functional mode as the RTL has it. The last flop of a
+  # chain often has no reset, and its output would be unknown after reset.
   set scan_output [$block findBTerm "scan_out\[$chain\]"]
   set constant [$scan_output getNet]
   $scan_output disconnect
-  $scan_output connect $previous
-  if {$constant ne "NULL" && [llength [$constant getBTerms]] == 0 && [llength [$constant getITerms]] == 1} {
-    set tie [[lindex [$constant getITerms] 0] getInst]
-    if {[string match TIE* [[$tie getMaster] getName]]} {
-      odb::dbInst_destroy $tie
-      odb::dbNet_destroy $constant
-    }
-  }
+  set gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_L] "scan_out_gate_$chain"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $scan_enable
+  set output [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm Y] connect $output
+  $scan_output connect $output
+  set pin [lindex [$scan_output getBPins] 0]
+  set box [$pin getBBox]
+  $gate setLocation [$box xMin] [$core yMin]
+  $gate setPlacementStatus PLACED
+  remove_dead_drivers $constant
   puts "scan: chain $chain has $length flops"
 }

@@ -96,5 +96,55 @@ Each run that decided something is listed here, with a record where there is mor
      - not run
      - 27,158
      - `place-4.rst`
+   * - P5
+     - ``1bb6272``
+     - placement, stopped in timing repair
+     - -734.2 before repair
+     -
+     -
+     - not run
+     - not run
+     - 26,137 synthesized
+     - `place-5.rst`
+   * - P6
+     - ``5a00112``
+     - placement
+     - -124.0
+     - -11,188
+     - 9.5
+     - not run
+     - not run
+     - 28,070
+     - `place-6.rst`
+   * - P7
+     - ``5a00112``
+     - placement
+     - +5.9
+     - 0
+     - 10.1
+     - not run
+     - not run
+     - 27,656
+     - `place-7.rst`
+   * - T1
+     - ``28fc8f2`` (P4 placement)
+     - clock tree, SRAMs hung on the register tree, hold repair stopped (RSZ-0060)
+     - -129.4 before repair
+     - -32,526
+     - -253.4
+     - not run
+     - not run
+     -
+     - `tree-1.rst`
+   * - T2
+     - ``28fc8f2`` (P4 placement)
+     - clock tree, tree builder's macro tree, stopped before repair
+     - -177.2 before repair
+     - -21,869
+     - -83.8
+     - not run
+     - not run
+     -
+     - `tree-1.rst`
 
 Areas count standard cells and macros (14,029 um2 of macros). The DRC column stays empty until the first routed run.

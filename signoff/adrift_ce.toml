@@ -4,6 +4,7 @@ design = "design.json"
 [files]
 synth = "build/flow/1_synth.v"
 odb = "build/flow/final.odb"
+gds = "build/flow/final.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,37 @@
+set corners {ss ff}
+set ::clock_tree_built 1
+source flow/load.tcl
+load_stage $build_dir/6_cts.odb
+
+set_routing_layers -signal M2-M7 -clock M2-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+pin_access
+global_route -congestion_report_file $build_dir/reports/7_grt_congestion.rpt -congestion_iterations 50
+estimate_parasitics -global_routing
+report_worst_slack -max > $build_dir/reports/7_grt_before_repair.rpt
+report_worst_slack -min >> $build_dir/reports/7_grt_before_repair.rpt
+
+# repair against the routes
+repair_design
+global_route -start_incremental
+join_fence
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/7_grt_congestion_design.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 10
+global_route -start_incremental
+join_fence
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/7_grt_congestion_timing.rpt
+
+repair_antennas -iterations 5
+check_placement -verbose
+check_antennas -report_file $build_dir/reports/7_grt_antennas.rpt
+estimate_parasitics -global_routing
+check_constraints
+
+write_db $build_dir/7_grt.odb
+set stage 7_grt
+source flow/report.tcl
+source flow/clock_report.tcl

@@ -1,0 +1,31 @@
+#!/usr/bin/env bash
+# The sign-off command on the built block, then the project's own checks of what it does not
+# measure. An own check that fails counts as open when signoff/pending lists it by its name.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+build=build/flow
+status=0
+
+signoff run signoff/adrift_ce.toml -j 8 || status=1
+
+own_check() {
+  local name=$1
+  shift
+  echo "own check $name: $*"
+  if "$@"; then
+    echo "own check $name: pass"
+  elif grep -q "^$name\b" signoff/pending 2> /dev/null; then
+    echo "own check $name: FAIL, listed as pending"
+  else
+    echo "own check $name: FAIL"
+    status=1
+  fi
+}
+
+own_check layout env BUILD_DIR=$build DATABASE=$build/final.odb \
+  openroad -exit -no_splash -threads 8 flow/check_floorplan.tcl
+own_check scan_shift python3 tests/scan/scan_shift.py $build/final.v --work $build/scan_shift
+own_check reset_x python3 tests/reset/reset_sim.py $build/final.v --work $build/reset_x
+
+exit $status
