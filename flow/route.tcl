@@ -16,8 +16,14 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
 check_antennas -report_file $build_dir/reports/8_route_antennas.rpt
 
 # fill
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L
-  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Each flavour needs its own fillers beside its cells (DPL-0050 otherwise).
+set fillers {}
+foreach flavour {L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 

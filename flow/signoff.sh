@@ -4,6 +4,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
+export FLOW_HOME="${FLOW_HOME:-/opt/orfs/flow}"
 build=build/flow
 status=0
 
@@ -26,6 +27,7 @@ own_check() {
 own_check layout env BUILD_DIR=$build DATABASE=$build/final.odb \
   openroad -exit -no_splash -threads 8 flow/check_floorplan.tcl
 own_check scan_shift python3 tests/scan/scan_shift.py $build/final.v --work $build/scan_shift
-own_check reset_x python3 tests/reset/reset_sim.py $build/final.v --work $build/reset_x
+own_check scan_shift_self_test python3 tests/scan/scan_shift.py $build/final.v --self-test --work $build/scan_self_test
+own_check reset_x python3 tests/reset/reset_sim.py $build/final.v --self-test --work $build/reset_x
 
 exit $status
