@@ -26,6 +26,16 @@ Each run that decided something is listed here, with a record where there is mor
      -
      -
      - `function-1.rst`
+   * - B2
+     - ``5a00112``
+     - bench, coverage and mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - `function-2.rst`
    * - S1
      - before ``c06e392``
      - synthesis

@@ -4,42 +4,47 @@ Adrift-CE is the CSI-RS channel estimator of an NR handset modem, implemented as
 
 <img src="runs/place.png" width="320" alt="placed design: eight estimate banks in two rows on the west, result SRAM in the north-east, denoiser fence in the middle">
 
-The design is **not signed off**. It has been taken through placement. Clock tree, routing, GDS and the whole sign-off run are open.
+The design is **not signed off**. The RTL and the outline are frozen at commit `5a00112`. The frozen design has been placed (P7), given a clock tree with repair at SS and FF (K1) and sent to global routing. Detailed routing, GDS and the whole sign-off run are open.
 
 ## Targets and results
 
-Figures are from commit `28fc8f2` unless a row says otherwise. Run names refer to the table in [runs/index.rst](runs/index.rst).
+Run names refer to the table in [runs/index.rst](runs/index.rst). P7 and K1 ran the flow of commit `c3506e8` on the frozen RTL; the function figures come from B2, which ran `signoff --only design,bench` and then `--only coverage,mutants` on `5a00112`.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| clock, setup at SS, 5% OCV, 27 ps uncertainty | 904.2 ps, WNS >= 0 | WNS -90.0 ps, TNS -3,341 ps, ideal clocks, placement | P4 | open |
-| placement milestone | WNS no worse than -45 ps | -90.0 ps | P4 | open |
-| register file read (`rf_read`) | one cycle | met at placement, worst slack +32.5 ps | P4 | met at placement |
-| hold at FF | met | not run (no clock tree) | | open |
-| lane latency | at most 7 cycles | 6 cycles (`rtl/bfly_lane.sv`, checked by an assertion in every bench run) | B1 | met |
-| read latency | at most 4 cycles | 3 cycles, checked on every read in every bench run | B1 | met |
-| occasion latency, 32 ports, four antennas | 40,000 cycles and 60 us | 30,753 cycles, 27.8 us | B1 | met |
-| utilisation | 48% in a 1.25:1 rectangle | 48.1% of a 211.2 x 263.5 um core (1.247:1) at the floorplan, 49.2% after placement | P4 | met at the floorplan |
-| SLVT share | at most 28% of cells | 4.3% | P4 | met |
-| cells | about 52,000 (estimate) | 94,392 synthesized, 96,373 placed | S2, P4 | plan corrected |
-| scan | 16 chains, every flop | 16 chains of 690 or 691 flops, 11,049 flops | C1 | met at placement |
-| routing layers | signals M1 to M7 | signals limited to M2 to M7 in the flow | P4 | set, not yet routed |
-| global route overflow | none | 0 on every layer, on the P3 placement | P3 | met |
+| clock, setup at SS, 5% OCV, 27 ps uncertainty | 904.2 ps, WNS >= 0 | +5.9 ps at placement (ideal clocks); -6.1 ps, one endpoint, after the tree and repair (placement parasitics) | P7, K1 | open until routed and extracted |
+| placement milestone | WNS no worse than -45 ps | +5.9 ps | P7 | met |
+| register file read (`rf_read`) | one cycle | +24.8 ps after the tree | K1 | met before routing |
+| hold at SS and FF | met | +3.8 ps after hold repair (16,704 hold buffers) | K1 | open until routed and extracted |
+| clock skew at the registers | as small as the tree gives | 163.6 ps at SS, 88.5 ps at FF; insertion 358 to 521 ps at SS | K1 | recorded |
+| SRAM clock against its launching registers | SRAM ahead (plan) | SRAMs 72 to 126 ps after their earliest launching register at SS, 44 to 83 ps at FF; padded by hold repair | K1 | not met as planned, see `runs/tree-1.rst` |
+| lane latency | at most 7 cycles | 6 cycles (`rtl/bfly_lane.sv`, checked by an assertion in every bench run) | B2 | met |
+| read latency | at most 4 cycles | 3 cycles, checked on every read in every bench run | B2 | met |
+| occasion latency, 32 ports, four antennas | 40,000 cycles and 60 us | 30,753 cycles, 27.8 us | B2 | met |
+| coverage | 90% of lines and branches | 100% and 100% | B2 | met |
+| mutants | at their bars | 100% of the general set, 95% of the control set | B2 | met |
+| utilisation and outline | 48% in a 1.25:1 rectangle | 48.1% of a 213.408 x 265.680 um core (1.245:1) at the floorplan, 49.1% after placement, 52.2% after hold repair | P7, K1 | met at the floorplan |
+| SLVT share | at most 28% of cells | 3.1% after placement, 3.2% after the tree | P7, K1 | met |
+| cells | about 52,000 (estimate) | 97,903 synthesized, 99,921 placed, 119,627 after the tree | P7, K1 | plan corrected |
+| scan | 16 chains, every flop | 16 chains of 703 or 704 flops, 11,252 flops, flushed in simulation on P6 (17 passed, 0 failed) | P6 | met at placement |
+| no control output unknown after reset | four-state simulation | 22 passed, 0 failed on the P6 netlist | P6 | met at placement |
+| routing layers | signals M1 to M7 | limited to M2 to M7 in the flow | K1 | set, not yet routed |
 | static IR drop | 3% per rail | not run | | open |
 | DRC, LVS, antennas | clean | not run | | open |
 
-The cell count of the plan (52,000) was an estimate for L = 2 and is corrected by the first synthesis to about 94,000, with about 13,000 um2 of standard-cell area. The locked ceiling for the synthesized netlist is 156,000 cells. L stays at 2, because L = 1 cannot meet the occasion latency.
+The cell count of the plan (52,000) was an estimate and is corrected by synthesis to about 98,000, with about 13,200 um2 of standard-cell area. The locked ceiling for the synthesized netlist is 156,000 cells. L stays at 2, because L = 1 cannot meet the occasion latency.
 
 ## What is closed and what is open
 
-Closed: the interface specification, the reference model and its checks, the RTL of every unit at full size, the testbench (eleven runs, all passing), mutants at their bars, the constraints of both modes, and a flow through placement that CI runs on every landing.
+Closed: the interface specification, the reference model and its checks, the RTL of every unit at full size, frozen at `5a00112` with the outline, the testbench (eleven runs, all passing), coverage and mutants at their bars, the constraints of both modes, placement that meets setup, the project's scan shift and four-state reset simulations, and a flow through placement that CI runs on every landing.
 
 Open, in the order of the next work:
 
-- Setup at placement misses the -45 ps milestone by 45 ps (WNS -90.0 ps). The worst paths carry quasi-static settings into the despreader, whose fanouts run to thousands of loads. They are analysed in [runs/place-3.rst](runs/place-3.rst) and [runs/place-4.rst](runs/place-4.rst).
-- Clock tree, timing repair after the tree, hold at FF, routing, GDS and every check of a whole sign-off run.
-- One surviving mutant in smoothing (a reset value of `band_valid_q`) needs a better test.
-- The project's own checks that the command does not make (a scan shift simulation through every chain, a four-state reset simulation and the Vt-mix script) are not written yet.
+- Global and detailed routing, fill, GDS and the whole sign-off run of both modes (`make signoff`). The flow's stages for them exist (`flow/grt.tcl`, `flow/route.tcl`, the GDS target) and have not finished a run yet.
+- Hold repair after the tree took 16,704 buffers, mostly on scan shift paths and SRAM inputs, because the SRAMs are clocked after their registers and the chains cross branches of the tree. A chain order that follows the tree, and SRAM clocks taken from higher up, are not tried yet.
+- The scan shift and reset simulations have run on the P6 placement only, not on a routed netlist of the flow.
+- One surviving control mutant in smoothing (the reset value of `band_valid_q`) is believed unobservable, which is not proved.
+- RTL assertions in the register file and the FFT sequencer fire at time 0 when registers start random, before reset. signoff's RTL runs start from zero, and the gate-level runs have no assertions.
 
 ## Using the repository
 
@@ -49,7 +54,9 @@ The test command, which CI runs through `.ci/run`:
 
 It runs `signoff run signoff/adrift_ce.toml --only lock,design,bench,mutants`, the model's checks (`python3 model/check_model.py`), the flow through placement, `signoff run --early` on the placed database and the floorplan check. It takes about half an hour on 15 cores.
 
-Other targets: `make synth`, `make floorplan`, `make pdn`, `make scan`, `make place` (build in `build/flow`), `make signoff-early` and `make check-floorplan`. `python3 model/make_cases.py` regenerates the test cases in `tests/cases/`.
+`make signoff` builds every stage into `build/flow` and runs `flow/signoff.sh`: the sign-off command on `signoff/adrift_ce.toml`, then the project's own checks, which are the floorplan and layout check (`flow/check_floorplan.tcl`, on the final database), the scan shift simulation and its self-test (`tests/scan/scan_shift.py`) and the four-state reset simulation with its self-test (`tests/reset/reset_sim.py`). Read latency and lane latency are checked by the testbench in every run. It takes hours.
+
+Stage targets, each saving a database: `make synth`, `floorplan`, `pdn`, `scan`, `place`, `tree`, `cts`, `grt`, `route` and `gds`, with `BUILD=` for the folder (default `build/flow`) and `THREADS=`. A stage is redone when the checksum of its own inputs changes. `make signoff-early` and `make check-floorplan` check a placed database. `python3 model/make_cases.py` regenerates the test cases in `tests/cases/`.
 
 ## Tools
 
@@ -57,20 +64,22 @@ Other targets: `make synth`, `make floorplan`, `make pdn`, `make scan`, `make pl
 |---|---|
 | `signoff` (the machine's sign-off command) | every sign-off check, configured in `signoff/adrift_ce.toml` with the locked limits |
 | OpenROAD-flow-scripts and Yosys with `read_slang` | synthesis |
-| OpenROAD | floorplan, power grid, scan, placement |
+| OpenROAD | floorplan, power grid, scan, placement, clock tree, routing, fill |
 | Verilator | testbench runs, through `signoff` |
+| Icarus Verilog | the scan shift and four-state reset simulations |
 | Python 3 | reference model and test cases |
-| KLayout (Python module) | layout pictures |
+| KLayout | GDS merge (through the stock flow's step), layout pictures |
 
 ## Layout of the repository
 
 | Path | Contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file |
+| `rtl/` | SystemVerilog, one module per file, except the crossbar lanes beside the estimate store |
 | `tb/` | top-level testbench |
 | `tests/cases/` | test cases written by `model/make_cases.py` |
 | `tests/models/` | simulation models of the SRAM macros and the clock-gate cell |
 | `tests/unit/` | the denoiser's own bench |
+| `tests/scan/`, `tests/reset/` | scan shift and four-state reset simulations of a gate-level netlist |
 | `model/` | reference model, its checks and the twiddle ROM generator |
 | `constraints/` | SDC for the flow and for modes `func` and `shift` |
 | `flow/` | synthesis settings and the flow's own stages |
