@@ -127,7 +127,7 @@ Each run that decided something is listed here, with a record where there is mor
      - 28,070
      - `place-6.rst`
    * - P7
-     - ``5a00112``
+     - ``5a00112``, flow of ``c3506e8``
      - placement
      - +5.9
      - 0
@@ -156,5 +156,15 @@ Each run that decided something is listed here, with a record where there is mor
      - not run
      -
      - `tree-1.rst`
+   * - K1
+     - ``c3506e8`` (P7 placement)
+     - clock tree, repair at SS and FF
+     - -6.1
+     - -6.1
+     - 3.8
+     - not run
+     - not run
+     - 29,397
+     - `cts-1.rst`
 
 Areas count standard cells and macros (14,029 um2 of macros). The DRC column stays empty until the first routed run.
