@@ -215,4 +215,20 @@ The RTL and the outline are frozen at commit ``5a00112``, after the two crossbar
 Sign-off
 --------
 
-The block signs off with the machine's ``signoff`` command on ``signoff/adrift_ce.toml``, which includes the specification's limits. The project's own scripts measure what the command does not: utilisation and aspect ratio, pin sides, macro orientation, Vt mix, chain flush in a shift simulation, a four-state reset simulation, read latency and lane latency.
+The block signs off with the machine's ``signoff`` command on ``signoff/adrift_ce.toml``, which includes the specification's limits. The project's own scripts measure what the command does not, and ``make signoff`` runs them after it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+   * - utilisation, aspect ratio, keep-outs, pin sides, macro orientation, routing layers, chain structure, Vt mix
+     - ``flow/check_floorplan.tcl`` on the placed and on the final database
+   * - chain flush
+     - ``tests/scan/scan_shift.py`` on the final netlist, with its self-test
+   * - no control output unknown after reset
+     - ``tests/reset/reset_sim.py`` (Icarus) on the final netlist, with its self-test
+   * - read latency and lane latency
+     - the testbench, on every read and every butterfly of every run
+   * - clock insertion, skew, SRAM clock against its launching registers
+     - ``flow/clock_report.tcl``, reported by every stage from the tree on
