@@ -3,27 +3,29 @@ set ::clock_tree_built 1
 source flow/load.tcl
 load_stage $build_dir/6_cts.odb
 
-set_routing_layers -signal M2-M7 -clock M2-M7
+# The clock goes on M4 to M7, where its wire is close to the M5 estimate that built the tree.
+# Routed down to M2, it had 262 ps of skew at SS against 164 ps estimated.
+set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 pin_access
-global_route -congestion_report_file $build_dir/reports/7_grt_congestion.rpt -congestion_iterations 50
+global_route -congestion_report_file $build_dir/reports/7_grt_congestion.rpt -congestion_iterations 50 -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max > $build_dir/reports/7_grt_before_repair.rpt
 report_worst_slack -min >> $build_dir/reports/7_grt_before_repair.rpt
 
 # repair against the routes
+# After each repair the whole design is routed again. The incremental route could not clear the
+# overflow that 493 repair buffers brought, where a full route with its extra iterations had.
 repair_design
-global_route -start_incremental
 join_fence
 detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/reports/7_grt_congestion_design.rpt
+global_route -congestion_report_file $build_dir/reports/7_grt_congestion_design.rpt -congestion_iterations 50
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 10
-global_route -start_incremental
 join_fence
 detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/reports/7_grt_congestion_timing.rpt
+global_route -congestion_report_file $build_dir/reports/7_grt_congestion_timing.rpt -congestion_iterations 50 -verbose
 
 repair_antennas -iterations 5
 check_placement -verbose

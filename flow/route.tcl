@@ -3,7 +3,7 @@ set ::clock_tree_built 1
 source flow/load.tcl
 load_stage $build_dir/7_grt.odb
 
-set_routing_layers -signal M2-M7 -clock M2-M7
+set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -output_drc $build_dir/reports/8_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
   -droute_end_iter 64 -verbose 1
 

@@ -166,5 +166,15 @@ Each run that decided something is listed here, with a record where there is mor
      - not run
      - 29,397
      - `cts-1.rst`
+   * - G1
+     - ``ad7b021`` (K1 database)
+     - global route, stopped in the incremental route after repair (GRT-0116)
+     - -294.0 before repair
+     -
+     - -66.5
+     - 0 on the first route
+     - not run
+     -
+     - `grt-1.rst`
 
 Areas count standard cells and macros (14,029 um2 of macros). The DRC column stays empty until the first routed run.

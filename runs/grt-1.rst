@@ -1,0 +1,55 @@
+Global route run G1 (failed) and probe G1a
+==========================================
+
+G1 is ``make grt`` on the K1 database, with the flow of commit ``ad7b021``: pin access, a global route on M2 to M7 for signals and clock with the platform's 0.25 layer adjustment, ``repair_design``, then an incremental route of the nets that repair and legalisation had touched. The first route converged, and the incremental one stopped:
+
+::
+
+   worst slack max -293.99
+   worst slack min -66.53
+   [INFO RSZ-0034] Found 257 slew violations.
+   [INFO RSZ-0038] Inserted 493 buffers in 258 nets.
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+Probe G1a repeated the first route on the K1 database with the report turned on, and timed it:
+
+::
+
+   [INFO GRT-0101] Running extra iterations to remove overflow.
+   [INFO GRT-0102] Start extra iteration 8/50
+   Layer  Resource  Demand   Usage (%)  Max H / Max V / Total Overflow
+   M2     1165141   428597   36.78%     0 / 0 / 0
+   M3     1572496   729488   46.39%     0 / 0 / 0
+   M4     1197508   331432   27.68%     0 / 0 / 0
+   M5     1317837   475001   36.04%     0 / 0 / 0
+   M6     1067711   196559   18.41%     0 / 0 / 0
+   M7     1053909   183145   17.38%     0 / 0 / 0
+   Total  7374602   2344222  31.79%     0 / 0 / 0
+
+The block is not short of tracks on average (32%), and the full route clears its local overflow in eight extra iterations. The incremental route after repair could not. The flow now routes the whole design again after each repair.
+
+With route parasitics the clock changed more than the data. The tree had been built and repaired against an M5 wire estimate, and the global route took its nets down to M2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at SS
+     - K1, placement estimate
+     - G1a, global route
+   * - register insertion, min / mean / max
+     - 358 / 473 / 521 ps
+     - 378 / 514 / 640 ps
+   * - register skew
+     - 164 ps
+     - 262 ps
+   * - setup WNS (before repair)
+     - -6.1 ps
+     - -170.8 ps
+   * - ``rf_read`` worst slack
+     - +24.8 ps
+     - -130.8 ps
+   * - hold WNS, both corners
+     - +3.8 ps
+     - -88.7 ps
+
+The worst ``rf_read`` path also shows slew misses that ``repair_design`` fixes at this stage (BUFx2 drivers on 40 to 50 fF, 339 ps of slew). The flow now restricts the clock to M4 to M7, the platform's own range for clock routing, so that its wires stay close to the estimate the tree was built with. G2 runs the stage again with both changes.
