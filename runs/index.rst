@@ -176,5 +176,25 @@ Each run that decided something is listed here, with a record where there is mor
      - not run
      -
      - `grt-1.rst`
+   * - V1
+     - ``5a00112``, P6 placement
+     - scan shift and reset simulations
+     -
+     -
+     -
+     -
+     -
+     -
+     - `dft-1.rst`
+   * - V2
+     - ``c3506e8``, K1 database
+     - scan shift and reset simulations
+     -
+     -
+     -
+     -
+     -
+     -
+     - `dft-1.rst`
 
 Areas count standard cells and macros (14,029 um2 of macros). The DRC column stays empty until the first routed run.

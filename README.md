@@ -26,8 +26,8 @@ Run names refer to the table in [runs/index.rst](runs/index.rst). P7 and K1 ran 
 | utilisation and outline | 48% in a 1.25:1 rectangle | 48.1% of a 213.408 x 265.680 um core (1.245:1) at the floorplan, 49.1% after placement, 52.2% after hold repair | P7, K1 | met at the floorplan |
 | SLVT share | at most 28% of cells | 3.1% after placement, 3.2% after the tree | P7, K1 | met |
 | cells | about 52,000 (estimate) | 97,903 synthesized, 99,921 placed, 119,627 after the tree | P7, K1 | plan corrected |
-| scan | 16 chains, every flop | 16 chains of 703 or 704 flops, 11,252 flops, flushed in simulation on P6 (17 passed, 0 failed) | P6 | met at placement |
-| no control output unknown after reset | four-state simulation | 22 passed, 0 failed on the P6 netlist | P6 | met at placement |
+| scan | 16 chains, every flop | 16 chains of 703 or 704 flops, 11,252 flops, flushed in simulation after the tree (17 passed, 0 failed) | V2 | met before routing |
+| no control output unknown after reset | four-state simulation | 22 passed, 0 failed on the netlist after the tree | V2 | met before routing |
 | routing layers | signals M1 to M7 | limited to M2 to M7 in the flow | K1 | set, not yet routed |
 | static IR drop | 3% per rail | not run | | open |
 | DRC, LVS, antennas | clean | not run | | open |
@@ -42,7 +42,7 @@ Open, in the order of the next work:
 
 - Global and detailed routing, fill, GDS and the whole sign-off run of both modes (`make signoff`). The flow's stages for them exist (`flow/grt.tcl`, `flow/route.tcl`, the GDS target) and have not finished a run yet.
 - Hold repair after the tree took 16,704 buffers, mostly on scan shift paths and SRAM inputs, because the SRAMs are clocked after their registers and the chains cross branches of the tree. A chain order that follows the tree, and SRAM clocks taken from higher up, are not tried yet.
-- The scan shift and reset simulations have run on the P6 placement only, not on a routed netlist of the flow.
+- The scan shift and reset simulations have run on the netlist after the tree (V2), not yet on a routed one.
 - One surviving control mutant in smoothing (the reset value of `band_valid_q`) is believed unobservable, which is not proved.
 - RTL assertions in the register file and the FFT sequencer fire at time 0 when registers start random, before reset. signoff's RTL runs start from zero, and the gate-level runs have no assertions.
 
