@@ -41,7 +41,7 @@ Closed: the interface specification, the reference model and its checks, the RTL
 Open, in the order of the next work:
 
 - Global and detailed routing, fill, GDS and the whole sign-off run of both modes (`make signoff`). The flow's stages for them exist (`flow/grt.tcl`, `flow/route.tcl`, the GDS target) and have not finished a run yet. The first global route stage (G1) stopped with GRT-0116 in the incremental route after repair, and routing the clock down to M2 raised the skew at SS from 164 to 262 ps ([runs/grt-1.rst](runs/grt-1.rst)). The stage now routes the whole design after each repair and keeps the clock on M4 to M7. Its next run (G2) had not finished when this README was written.
-- Hold repair after the tree took 16,704 buffers, about half of them on scan shift paths and much of the rest on SRAM inputs, because the SRAMs are clocked after their registers and the chains cross branches of the tree. A chain order that follows the tree, and SRAM clocks taken from higher up, are not tried yet.
+- Hold repair after the tree took 16,704 buffers, about half of them on scan shift paths (V2). The chains cross branches of the tree, and the SRAMs are clocked after their launching registers, so their inputs need padding too. A chain order that follows the tree, and SRAM clocks taken from higher up, are not tried yet.
 - The scan shift and reset simulations have run on the netlist after the tree (V2), not yet on a routed one.
 - One surviving control mutant in smoothing (the reset value of `band_valid_q`) is believed unobservable, which is not proved.
 - RTL assertions in the register file and the FFT sequencer fire at time 0 when registers start random, before reset. signoff's RTL runs start from zero, and the gate-level runs have no assertions.
