@@ -53,3 +53,24 @@ With route parasitics the clock changed more than the data. The tree had been bu
      - -88.7 ps
 
 The worst ``rf_read`` path also shows slew misses that ``repair_design`` fixes at this stage (BUFx2 drivers on 40 to 50 fF, 339 ps of slew). The flow now restricts the clock to M4 to M7, the platform's own range for clock routing, so that its wires stay close to the estimate the tree was built with. G2 runs the stage again with both changes.
+
+G2
+--
+
+G2 runs the stage again with both changes, on the flow of commit ``30e2f6f``. With the clock kept on M4 to M7 the first route needed 17 extra iterations to clear its overflow, against 8 before, and ended at 0 overflow and 32.1% usage. Before repair the worst setup slack was -477.7 ps and the worst hold slack -18.3 ps. Probe G2a repeated that first route in a session of its own and printed the worst register file read at SS, whose BUFx2 drivers see 78 fF after routing, with 509 ps of slew. That is what ``repair_design`` and ``repair_timing`` are for:
+
+::
+
+   denoiser/file/_26509_/Y (BUFx2_ASAP7_75t_L)    fanout 10   77.8 fF   slew 508.9   1147.9
+   denoiser/file/_27052_/Y (OAI22x1_ASAP7_75t_L)              1.5 fF   slew 181.6   1496.5
+   slack (VIOLATED)                                                                  -331.6
+
+   [INFO RSZ-0038] Inserted 669 buffers in 368 nets.
+   0*    | ... | -447.356 | ... | 1231 | denoiser/unload_data\[112\]$_DFFE_PP_/D
+   final | ... |  -30.161 | ... |    3 | denoiser/gen_lane\[1\].lane/chunk_q\[0\]\[18\]$_DFF_P
+   [INFO RSZ-0046] Found 551 endpoints with hold violations.
+   final | 0 | 52 | 0 | +0.3% | -13.012 | -39.455 | denoiser/file/gen_entry[10].value_q[17]$_DFF_P_/SI
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 52 hold buffers.
+
+The second full route, after ``repair_design``, converged without error. Setup repair at route parasitics brought the worst slack from -447.4 ps to -30.2 ps on three endpoints, all in the butterfly lanes. Hold repair started from -66.6 ps on 551 endpoints and stopped at -13.0 ps after 52 buffers (RSZ-0064), the worst on a register file entry's scan input. Both repairs are with SS and FF loaded together.
