@@ -4,13 +4,13 @@ source flow/load.tcl
 load_stage $build_dir/7_grt.odb
 
 set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -output_drc $build_dir/reports/8_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+detailed_route -output_drc $build_dir/reports/8_route_drc.rpt \
   -droute_end_iter 64 -verbose 1
 
 # Antenna repair and routing again, until the rule holds or three rounds have passed.
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
-  detailed_route -output_drc $build_dir/reports/8_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+  detailed_route -output_drc $build_dir/reports/8_route_drc.rpt \
     -droute_end_iter 64 -verbose 1
 }
 check_antennas -report_file $build_dir/reports/8_route_antennas.rpt

@@ -74,3 +74,25 @@ G2 runs the stage again with both changes, on the flow of commit ``30e2f6f``. Wi
    [INFO RSZ-0032] Inserted 52 hold buffers.
 
 The second full route, after ``repair_design``, converged without error. Setup repair at route parasitics brought the worst slack from -447.4 ps to -30.2 ps on three endpoints, all in the butterfly lanes. Hold repair started from -66.6 ps on 551 endpoints and stopped at -13.0 ps after 52 buffers (RSZ-0064), the worst on a register file entry's scan input. Both repairs are with SS and FF loaded together.
+
+The third full route, after hold repair, cleared its overflow again (0 overflow, 32.2%), and antenna repair found nothing to do (ANT-0002, 0 net violations). That route changed the parasitics under the repaired paths, and the stage ended worse than its repairs had left it:
+
+::
+
+   setup_wns_ps -137.3
+   setup_violations 95
+   rf_read_wns_ps -25.8
+   hold_wns_ps -21.8
+   hold_violations 84
+   cells 121728
+   slvt_pct 4.0
+   utilisation_pct 52.7
+   ss registers 11252 insertion_min_ps 362.3 insertion_mean_ps 488.4 insertion_max_ps 564.7 skew_ps 202.5
+   ff registers 11252 insertion_min_ps 233.0 insertion_mean_ps 304.0 insertion_max_ps 359.8 skew_ps 126.8
+
+   store/gen_bank[6].capture_q[99]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)   35.1 fF   slew 460.1    652.2
+   store/_5872_/Y (INVx1_ASAP7_75t_L)                                            slew 232.0    896.4
+   despreader/base_q[117]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)                                      1405.1
+   slack (VIOLATED)                                                                           -137.3
+
+Keeping the clock on M4 to M7 held the skew at SS to 203 ps, against 262 ps in G1a and 164 ps estimated. The worst path is a read capture register of the smallest size driving 35 fF after the last route, a slew miss that no repair saw because the route came after the last repair. The next run must repair slew and timing once more after the final route, or route incrementally there. The detailed route stage then stopped at once on an option that this OpenROAD no longer takes (DRT-0509, ``-bottom_routing_layer``), and now relies on ``set_routing_layers``.

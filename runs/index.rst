@@ -176,6 +176,16 @@ Each run that decided something is listed here, with a record where there is mor
      - not run
      -
      - `grt-1.rst`
+   * - G2
+     - ``30e2f6f`` (K1 database)
+     - global route with repair, clock on M4 to M7
+     - -137.3
+     - -3,563
+     - -21.8
+     - 0
+     - not run
+     - 29,669
+     - `grt-1.rst`
    * - V1
      - ``5a00112``, P6 placement
      - scan shift and reset simulations

@@ -4,7 +4,7 @@ Adrift-CE is the CSI-RS channel estimator of an NR handset modem, implemented as
 
 <img src="runs/place.png" width="320" alt="placed design: eight estimate banks in two rows on the west, result SRAM in the north-east, denoiser fence in the middle">
 
-The design is **not signed off**. The RTL and the outline are frozen at commit `5a00112`. The frozen design has been placed (P7), given a clock tree with repair at SS and FF (K1) and sent to global routing. Detailed routing, GDS and the whole sign-off run are open.
+The design is **not signed off**. The RTL and the outline are frozen at commit `5a00112`. The frozen design has been placed (P7), given a clock tree with repair at SS and FF (K1) and globally routed with repair (G2). Detailed routing, GDS and the whole sign-off run are open.
 
 ## Targets and results
 
@@ -28,7 +28,8 @@ Run names refer to the table in [runs/index.rst](runs/index.rst). P7 and K1 ran 
 | cells | about 52,000 (estimate) | 97,903 synthesized, 99,921 placed, 119,627 after the tree | P7, K1 | plan corrected |
 | scan | 16 chains, every flop | 16 chains of 703 or 704 flops, 11,252 flops, flushed in simulation after the tree (17 passed, 0 failed) | V2 | met before routing |
 | no control output unknown after reset | four-state simulation | 22 passed, 0 failed on the netlist after the tree | V2 | met before routing |
-| routing layers | signals M1 to M7 | limited to M2 to M7 in the flow | K1 | set, not yet routed |
+| global route | no overflow | 0 overflow, 32.2% of the tracks; setup -137.3 ps, hold -21.8 ps, clock skew 202.5 ps at SS | G2 | routed, timing open |
+| routing layers | signals M1 to M7 | signals on M2 to M7, clock on M4 to M7 in global route | G2 | met in global route |
 | static IR drop | 3% per rail | not run | | open |
 | DRC, LVS, antennas | clean | not run | | open |
 
@@ -40,7 +41,7 @@ Closed: the interface specification, the reference model and its checks, the RTL
 
 Open, in the order of the next work:
 
-- Global and detailed routing, fill, GDS and the whole sign-off run of both modes (`make signoff`). The flow's stages for them exist (`flow/grt.tcl`, `flow/route.tcl`, the GDS target) and have not finished a run yet. The first global route stage (G1) stopped with GRT-0116 in the incremental route after repair, and routing the clock down to M2 raised the skew at SS from 164 to 262 ps ([runs/grt-1.rst](runs/grt-1.rst)). The stage now routes the whole design after each repair and keeps the clock on M4 to M7. Its next run (G2) had not finished when this README was written.
+- Global and detailed routing, fill, GDS and the whole sign-off run of both modes (`make signoff`). The flow's stages for them exist (`flow/grt.tcl`, `flow/route.tcl`, the GDS target) and have not finished a run yet. The first global route stage (G1) stopped with GRT-0116 in the incremental route after repair, and routing the clock down to M2 raised the skew at SS from 164 to 262 ps ([runs/grt-1.rst](runs/grt-1.rst)). The stage now routes the whole design after each repair and keeps the clock on M4 to M7. Its next run (G2) routed with 0 overflow and no antenna violation, but ended at -137.3 ps setup and -21.8 ps hold, because its last full route came after the last repair. The detailed route stage stopped at once on a deprecated option (DRT-0509), now removed.
 - Hold repair after the tree took 16,704 buffers, about half of them on scan shift paths (V2). The chains cross branches of the tree, and the SRAMs are clocked after their launching registers, so their inputs need padding too. A chain order that follows the tree, and SRAM clocks taken from higher up, are not tried yet.
 - The scan shift and reset simulations have run on the netlist after the tree (V2), not yet on a routed one.
 - One surviving control mutant in smoothing (the reset value of `band_valid_q`) is believed unobservable, which is not proved.
