@@ -8,7 +8,7 @@ The design is **not signed off**. The RTL and the outline are frozen at commit `
 
 ## Targets and results
 
-Run names refer to the table in [runs/index.rst](runs/index.rst). P7 and K1 ran the flow of commit `c3506e8` on the frozen RTL; the function figures come from B2, which ran `signoff --only design,bench` and then `--only coverage,mutants` on `5a00112`.
+Run names refer to the table in [runs/index.rst](runs/index.rst). P7 and K1 ran the flow of commit `c3506e8` and G2 that of `30e2f6f`, on the frozen RTL; the function figures come from B2, which ran `signoff --only design,bench` and then `--only coverage,mutants` on `5a00112`.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
