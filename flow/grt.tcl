@@ -14,18 +14,29 @@ report_worst_slack -max > $build_dir/reports/7_grt_before_repair.rpt
 report_worst_slack -min >> $build_dir/reports/7_grt_before_repair.rpt
 
 # repair against the routes
-# After each repair the whole design is routed again. The incremental route could not clear the
-# overflow that 493 repair buffers brought, where a full route with its extra iterations had.
+# After the first repair the whole design is routed again: the incremental route could not clear
+# the overflow that 493 repair buffers brought, where a full route with its extra iterations had.
 repair_design
-join_fence
-detailed_placement
-global_route -congestion_report_file $build_dir/reports/7_grt_congestion_design.rpt -congestion_iterations 50
-estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 10
 join_fence
 detailed_placement
-global_route -congestion_report_file $build_dir/reports/7_grt_congestion_timing.rpt -congestion_iterations 50 -verbose
+global_route -congestion_report_file $build_dir/reports/7_grt_congestion_repair.rpt -congestion_iterations 50 -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max > $build_dir/reports/7_grt_before_final_repair.rpt
+report_worst_slack -min >> $build_dir/reports/7_grt_before_final_repair.rpt
+
+# The last repair is routed incrementally, so that the parasitics it was judged on stay under
+# every net it did not touch. A full route after the last repair left slews that no repair saw
+# (a read capture register driving 35 fF at 460 ps). Overflow left here is printed by the router
+# and goes to the detailed router.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 10
+join_fence
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/7_grt_congestion_final.rpt -verbose
 
 repair_antennas -iterations 5
 check_placement -verbose

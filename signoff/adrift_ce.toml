@@ -27,3 +27,7 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis, and scan_en is low in functional mode"
+
+[[retimed]]
+registers = ["denoiser.gen_lane*.lane.keep_q*"]
+reason = "synthesis writes the unpacked shift register keep_q[1:4] of each butterfly lane as one vector keep_q[0][0:7], so its names differ from the RTL's"
