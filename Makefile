@@ -97,7 +97,7 @@ $(BUILD)/final.gds: $(BUILD)/final.odb
 # The whole sign-off: every stage to GDS in build/flow, the sign-off command and the own checks.
 signoff:
 	$(MAKE) --no-print-directory gds BUILD=build/flow THREADS=8
-	bash flow/signoff.sh
+	bash flow/signoff.sh $(SIGNOFF_ARGS)
 
 signoff-early: $(BUILD)/5_place.odb
 	signoff run signoff/adrift_ce.toml --early $(BUILD)/5_place.odb --out $(BUILD)/../signoff-early

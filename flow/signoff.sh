@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # The sign-off command on the built block, then the project's own checks of what it does not
 # measure. An own check that fails counts as open when signoff/pending lists it by its name.
+# Arguments go to the sign-off command (--record writes runs/signoff.csv).
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -8,7 +9,7 @@ export FLOW_HOME="${FLOW_HOME:-/opt/orfs/flow}"
 build=build/flow
 status=0
 
-signoff run signoff/adrift_ce.toml -j 8 || status=1
+signoff run signoff/adrift_ce.toml -j 8 "$@" || status=1
 
 own_check() {
   local name=$1

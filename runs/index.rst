@@ -186,6 +186,16 @@ Each run that decided something is listed here, with a record where there is mor
      - not run
      - 29,669
      - `grt-1.rst`
+   * - G3
+     - ``eab5af6`` (rebuilt from synthesis)
+     - global route, repair after the first route and once more in an incremental last route
+     - -7.3
+     - -20.8
+     - 0.9
+     - 0
+     - not run
+     - 29,672
+     - `grt-2.rst`
    * - V1
      - ``5a00112``, P6 placement
      - scan shift and reset simulations
