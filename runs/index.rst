@@ -216,5 +216,15 @@ Each run that decided something is listed here, with a record where there is mor
      -
      -
      - `dft-1.rst`
+   * - V3
+     - ``9a35919``, G3 database
+     - scan shift and reset simulations
+     -
+     -
+     -
+     -
+     -
+     -
+     - `dft-1.rst`
 
 Areas count standard cells and macros (14,029 um2 of macros). The DRC column stays empty until the first routed run.

@@ -4,32 +4,32 @@ Adrift-CE is the CSI-RS channel estimator of an NR handset modem, implemented as
 
 <img src="runs/place.png" width="320" alt="placed design: eight estimate banks in two rows on the west, result SRAM in the north-east, denoiser fence in the middle">
 
-The design is **not signed off**. The RTL and the outline are frozen at commit `5a00112`. The frozen design has been placed (P7), given a clock tree with repair at SS and FF (K1) and globally routed with repair (G2). Detailed routing, GDS and the whole sign-off run are open.
+The design is **not signed off**. The RTL and the outline are frozen at commit `5a00112`. The frozen design has been placed (P7), given a clock tree with repair at SS and FF (K1) and globally routed with repair (G3, setup -7.3 ps on five endpoints, hold met, no overflow). Detailed routing, GDS and the whole sign-off run are open.
 
 ## Targets and results
 
-Run names refer to the table in [runs/index.rst](runs/index.rst). P7 and K1 ran the flow of commit `c3506e8` and G2 that of `30e2f6f`, on the frozen RTL; the function figures come from B2, which ran `signoff --only design,bench` and then `--only coverage,mutants` on `5a00112`.
+Run names refer to the table in [runs/index.rst](runs/index.rst). P7 and K1 ran the flow of commit `c3506e8`, and G3 that of `eab5af6`, which rebuilt synthesis, placement and the tree with the same figures as P7 and K1; all on the frozen RTL; the function figures come from B2, which ran `signoff --only design,bench` and then `--only coverage,mutants` on `5a00112`.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| clock, setup at SS, 5% OCV, 27 ps uncertainty | 904.2 ps, WNS >= 0 | +5.9 ps at placement (ideal clocks); -6.1 ps, one endpoint, after the tree and repair (placement parasitics) | P7, K1 | open until routed and extracted |
+| clock, setup at SS, 5% OCV, 27 ps uncertainty | 904.2 ps, WNS >= 0 | +5.9 ps at placement (ideal clocks); -6.1 ps, one endpoint, after the tree; -7.3 ps, five endpoints, TNS -20.8 ps, at global route | P7, K1, G3 | open until routed and extracted |
 | placement milestone | WNS no worse than -45 ps | +5.9 ps | P7 | met |
-| register file read (`rf_read`) | one cycle | +24.8 ps after the tree | K1 | met before routing |
-| hold at SS and FF | met | +3.8 ps after hold repair (16,704 hold buffers) | K1 | open until routed and extracted |
-| clock skew at the registers | as small as the tree gives | 163.6 ps at SS, 88.5 ps at FF; insertion 358 to 521 ps at SS | K1 | recorded |
-| SRAM clock against its launching registers | SRAM ahead (plan) | SRAMs 72 to 126 ps after their earliest launching register at SS, 44 to 83 ps at FF; padded by hold repair | K1 | not met as planned, see `runs/tree-1.rst` |
+| register file read (`rf_read`) | one cycle | +24.8 ps after the tree, +5.3 ps at global route | K1, G3 | met before detailed routing |
+| hold at SS and FF | met | +3.8 ps after hold repair (16,704 hold buffers); +0.9 ps at global route | K1, G3 | open until routed and extracted |
+| clock skew at the registers | as small as the tree gives | 163.6 ps at SS, 88.5 ps at FF (placement estimate); 174.3 ps at SS, 104.2 ps at FF, insertion 369 to 543 ps at SS (global route) | K1, G3 | recorded |
+| SRAM clock against its launching registers | SRAM ahead (plan) | SRAMs 75 to 139 ps after their earliest launching register at SS, 47 to 97 ps at FF; padded by hold repair | G3 | not met as planned, see `runs/tree-1.rst` |
 | lane latency | at most 7 cycles | 6 cycles (`rtl/bfly_lane.sv`, checked by an assertion in every bench run) | B2 | met |
 | read latency | at most 4 cycles | 3 cycles, checked on every read in every bench run | B2 | met |
 | occasion latency, 32 ports, four antennas | 40,000 cycles and 60 us | 30,753 cycles, 27.8 us | B2 | met |
 | coverage | 90% of lines and branches | 100% and 100% | B2 | met |
 | mutants | at their bars | 100% of the general set, 95% of the control set | B2 | met |
-| utilisation and outline | 48% in a 1.25:1 rectangle | 48.1% of a 213.408 x 265.680 um core (1.245:1) at the floorplan, 49.1% after placement, 52.2% after hold repair | P7, K1 | met at the floorplan |
-| SLVT share | at most 28% of cells | 3.1% after placement, 3.2% after the tree | P7, K1 | met |
-| cells | about 52,000 (estimate) | 97,903 synthesized, 99,921 placed, 119,627 after the tree | P7, K1 | plan corrected |
-| scan | 16 chains, every flop | 16 chains of 703 or 704 flops, 11,252 flops, flushed in simulation after the tree (17 passed, 0 failed) | V2 | met before routing |
-| no control output unknown after reset | four-state simulation | 22 passed, 0 failed on the netlist after the tree | V2 | met before routing |
-| global route | no overflow | 0 overflow, 32.2% of the tracks; setup -137.3 ps, hold -21.8 ps, clock skew 202.5 ps at SS | G2 | routed, timing open |
-| routing layers | signals M1 to M7 | signals on M2 to M7, clock on M4 to M7 in global route | G2 | met in global route |
+| utilisation and outline | 48% in a 1.25:1 rectangle | 48.1% of a 213.408 x 265.680 um core (1.245:1) at the floorplan, 49.1% after placement, 52.2% after hold repair, 52.7% at global route | P7, K1, G3 | met at the floorplan |
+| SLVT share | at most 28% of cells | 3.1% after placement, 3.2% after the tree, 3.7% at global route | P7, K1, G3 | met |
+| cells | about 52,000 (estimate) | 97,903 synthesized, 99,921 placed, 119,627 after the tree, 121,362 at global route | P7, K1, G3 | plan corrected |
+| scan | 16 chains, every flop | 16 chains of 703 or 704 flops, 11,252 flops, flushed in simulation after the tree and after global route (17 passed, 0 failed) | V2, V3 | met before detailed routing |
+| no control output unknown after reset | four-state simulation | 22 passed, 0 failed on the netlists after the tree and after global route | V2, V3 | met before detailed routing |
+| global route | no overflow | 0 overflow, 32.1% of the tracks | G3 | met |
+| routing layers | signals M1 to M7 | signals on M2 to M7, clock on M4 to M7 in global route | G3 | met in global route |
 | static IR drop | 3% per rail | not run | | open |
 | DRC, LVS, antennas | clean | not run | | open |
 
@@ -41,9 +41,9 @@ Closed: the interface specification, the reference model and its checks, the RTL
 
 Open, in the order of the next work:
 
-- Global and detailed routing, fill, GDS and the whole sign-off run of both modes (`make signoff`). The flow's stages for them exist (`flow/grt.tcl`, `flow/route.tcl`, the GDS target) and have not finished a run yet. The first global route stage (G1) stopped with GRT-0116 in the incremental route after repair, and routing the clock down to M2 raised the skew at SS from 164 to 262 ps ([runs/grt-1.rst](runs/grt-1.rst)). The stage now routes the whole design after each repair and keeps the clock on M4 to M7. Its next run (G2) routed with 0 overflow and no antenna violation, but ended at -137.3 ps setup and -21.8 ps hold, because its last full route came after the last repair. The detailed route stage stopped at once on a deprecated option (DRT-0509), now removed.
+- Detailed routing, fill, GDS and the whole sign-off run of both modes (`make signoff`). Global route is closed: G3 ([runs/grt-2.rst](runs/grt-2.rst)) repairs once after its first route and once more against its second, in an incremental route, and ends at -7.3 ps setup on five endpoints (TNS -20.8 ps), +0.9 ps hold and 0 overflow. The earlier G2, whose last full route came after its last repair, ended at -137.3 ps ([runs/grt-1.rst](runs/grt-1.rst)). The detailed route stage (`flow/route.tcl`) was running on G3 when this commit was made, and the GDS step and `flow/signoff.sh` have not run on a routed block yet.
 - Hold repair after the tree took 16,704 buffers, about half of them on scan shift paths (V2). The chains cross branches of the tree, and the SRAMs are clocked after their launching registers, so their inputs need padding too. A chain order that follows the tree, and SRAM clocks taken from higher up, are not tried yet.
-- The scan shift and reset simulations have run on the netlist after the tree (V2), not yet on a routed one.
+- The scan shift and reset simulations have run on the netlists after the tree (V2) and after global route (V3), not yet on a detailed-routed one.
 - One surviving control mutant in smoothing (the reset value of `band_valid_q`) is believed unobservable, which is not proved.
 - RTL assertions in the register file and the FFT sequencer fire at time 0 when registers start random, before reset. signoff's RTL runs start from zero, and the gate-level runs have no assertions.
 
@@ -55,7 +55,7 @@ The test command, which CI runs through `.ci/run`:
 
 It runs `signoff run signoff/adrift_ce.toml --only lock,design,bench,mutants`, the model's checks (`python3 model/check_model.py`), the flow through placement, `signoff run --early` on the placed database and the floorplan check. It takes about half an hour on 15 cores.
 
-`make signoff` builds every stage into `build/flow` and runs `flow/signoff.sh`: the sign-off command on `signoff/adrift_ce.toml`, then the project's own checks, which are the floorplan and layout check (`flow/check_floorplan.tcl`, on the final database), the scan shift simulation and its self-test (`tests/scan/scan_shift.py`) and the four-state reset simulation with its self-test (`tests/reset/reset_sim.py`). Read latency and lane latency are checked by the testbench in every run. It takes hours.
+`make signoff` builds every stage into `build/flow` and runs `flow/signoff.sh` (`SIGNOFF_ARGS=--record` passes `--record` to the sign-off command): the sign-off command on `signoff/adrift_ce.toml`, then the project's own checks, which are the floorplan and layout check (`flow/check_floorplan.tcl`, on the final database), the scan shift simulation and its self-test (`tests/scan/scan_shift.py`) and the four-state reset simulation with its self-test (`tests/reset/reset_sim.py`). Read latency and lane latency are checked by the testbench in every run. It takes hours.
 
 Stage targets, each saving a database: `make synth`, `floorplan`, `pdn`, `scan`, `place`, `tree`, `cts`, `grt`, `route` and `gds`, with `BUILD=` for the folder (default `build/flow`) and `THREADS=`. A stage is redone when the checksum of its own inputs changes. `make signoff-early` and `make check-floorplan` check a placed database. `python3 model/make_cases.py` regenerates the test cases in `tests/cases/`.
 
