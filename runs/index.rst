@@ -196,6 +196,26 @@ Each run that decided something is listed here, with a record where there is mor
      - not run
      - 29,672
      - `grt-2.rst`
+   * - R1
+     - ``eab5af6`` (G3 database)
+     - detailed route, first iteration; stopped unfinished
+     -
+     -
+     -
+     -
+     - 68,688 after the first iteration
+     -
+     - `route-1.rst`
+   * - Q1 to Q3
+     - ``1b0512d`` and ``eab5af6`` configurations, P7 and G3 databases
+     - partial sign-off runs (logic, gate-level bench, placement, macros, grid)
+     -
+     -
+     -
+     -
+     -
+     -
+     - `signoff-partial-1.rst`
    * - V1
      - ``5a00112``, P6 placement
      - scan shift and reset simulations
@@ -227,4 +247,4 @@ Each run that decided something is listed here, with a record where there is mor
      -
      - `dft-1.rst`
 
-Areas count standard cells and macros (14,029 um2 of macros). The DRC column stays empty until the first routed run.
+Areas count standard cells and macros (14,029 um2 of macros). The DRC column gives the detailed router's own violation count.

@@ -4,7 +4,7 @@ Adrift-CE is the CSI-RS channel estimator of an NR handset modem, implemented as
 
 <img src="runs/place.png" width="320" alt="placed design: eight estimate banks in two rows on the west, result SRAM in the north-east, denoiser fence in the middle">
 
-The design is **not signed off**. The RTL and the outline are frozen at commit `5a00112`. The frozen design has been placed (P7), given a clock tree with repair at SS and FF (K1) and globally routed with repair (G3, setup -7.3 ps on five endpoints, hold met, no overflow). Detailed routing, GDS and the whole sign-off run are open.
+The design is **not signed off**. The RTL and the outline are frozen at commit `5a00112`. The frozen design has been placed (P7), given a clock tree with repair at SS and FF (K1) and globally routed with repair (G3, setup -7.3 ps on five endpoints, hold met, no overflow). Detailed routing has been started (R1: 68,688 violations after its first iteration) and not finished; GDS and the whole sign-off run are open.
 
 ## Targets and results
 
@@ -31,7 +31,7 @@ Run names refer to the table in [runs/index.rst](runs/index.rst). P7 and K1 ran 
 | global route | no overflow | 0 overflow, 32.1% of the tracks | G3 | met |
 | routing layers | signals M1 to M7 | signals on M2 to M7, clock on M4 to M7 in global route | G3 | met in global route |
 | static IR drop | 3% per rail | not run | | open |
-| DRC, LVS, antennas | clean | not run | | open |
+| DRC, LVS, antennas | clean | router: 68,688 violations after the first of up to 64 iterations; antennas 0 at global route; DRC and LVS decks not run | R1, G3 | open |
 
 The cell count of the plan (52,000) was an estimate and is corrected by synthesis to about 98,000, with about 13,200 um2 of standard-cell area. The locked ceiling for the synthesized netlist is 156,000 cells. L stays at 2, because L = 1 cannot meet the occasion latency.
 
@@ -41,9 +41,10 @@ Closed: the interface specification, the reference model and its checks, the RTL
 
 Open, in the order of the next work:
 
-- Detailed routing, fill, GDS and the whole sign-off run of both modes (`make signoff`). Global route is closed: G3 ([runs/grt-2.rst](runs/grt-2.rst)) repairs once after its first route and once more against its second, in an incremental route, and ends at -7.3 ps setup on five endpoints (TNS -20.8 ps), +0.9 ps hold and 0 overflow. The earlier G2, whose last full route came after its last repair, ended at -137.3 ps ([runs/grt-1.rst](runs/grt-1.rst)). The detailed route stage (`flow/route.tcl`) was running on G3 when this commit was made, and the GDS step and `flow/signoff.sh` have not run on a routed block yet.
+- Detailed routing, fill, GDS and the whole sign-off run of both modes (`make signoff`). Global route is closed: G3 ([runs/grt-2.rst](runs/grt-2.rst)) repairs once after its first route and once more against its second, in an incremental route, and ends at -7.3 ps setup on five endpoints (TNS -20.8 ps), +0.9 ps hold and 0 overflow. The earlier G2, whose last full route came after its last repair, ended at -137.3 ps ([runs/grt-1.rst](runs/grt-1.rst)). The detailed route of G3 (R1, [runs/route-1.rst](runs/route-1.rst)) left 68,688 violations after its first iteration, 58% of them on M2 (22,269 end-of-line keep-outs), took 101 minutes for that iteration at 8 threads and up to 42.7 GB of memory, and was stopped unfinished. No GDS has been streamed from a routed database and `flow/signoff.sh` has not run, so there is no sign-off verdict and no `signoff/pending` yet. From an empty build folder the stages through global route take about three hours at 8 threads.
 - Hold repair after the tree took 16,704 buffers, about half of them on scan shift paths (V2). The chains cross branches of the tree, and the SRAMs are clocked after their launching registers, so their inputs need padding too. A chain order that follows the tree, and SRAM clocks taken from higher up, are not tried yet.
 - The scan shift and reset simulations have run on the netlists after the tree (V2) and after global route (V3), not yet on a detailed-routed one.
+- Partial sign-off runs before routing (Q1 to Q3, [runs/signoff-partial-1.rst](runs/signoff-partial-1.rst)) passed size, structure, equivalence with scan_en held low, the RTL match (164 of 35,382 points on random cycles, after `keep_q` was listed as renamed by synthesis), the gate-level bench (22 of 22), placement, macros and crossings. The grid check failed on the global-route database, whose late cells are not yet on the supply nets; the route stage joins them.
 - One surviving control mutant in smoothing (the reset value of `band_valid_q`) is believed unobservable, which is not proved.
 - RTL assertions in the register file and the FFT sequencer fire at time 0 when registers start random, before reset. signoff's RTL runs start from zero, and the gate-level runs have no assertions.
 
