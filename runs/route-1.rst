@@ -1,7 +1,7 @@
 Detailed route run R1 (not finished)
 ====================================
 
-R1 is ``make route`` on the G3 database, with the flow of commit ``eab5af6`` at 8 threads: pin access, ``detailed_route -droute_end_iter 64`` with signals on M2 to M7 and the clock on M4 to M7, up to three rounds of antenna repair, fill cells of both flavours, and extraction for the stage's report. It had not finished when this record was written, and the session's end stopped it. No GDS has been streamed from a routed database, and ``flow/signoff.sh`` has not run.
+R1 is ``make route`` on the G3 database, with the flow of commit ``eab5af6`` at 8 threads: pin access, ``detailed_route -droute_end_iter 64`` with signals on M2 to M7 and the clock on M4 to M7, up to three rounds of antenna repair, fill cells of both flavours, and extraction for the stage's report. It was stopped unfinished, in its second iteration, to leave the machine to the checks before landing. No GDS has been streamed from a routed database, and ``flow/signoff.sh`` has not run.
 
 Times and memory
 ----------------
@@ -40,7 +40,7 @@ The first iteration ended after 1 h 41 min of routing (13 h 4 min of CPU time) w
    Total wire length = 1375979 um.
    Total number of vias = 1564156.
 
-M2 holds 39,562 of the violations (58%), 22,269 of them end-of-line keep-outs and 6,241 shorts, and M3 another 15,968. M2 carries 213,582 um of wire and 813,991 vias up from it, against 433,642 um on M3. M2 is the first routing layer over the cells' M1 pins, and the global route had it at 37% of its tracks after the platform's 0.25 adjustment. The router went on to its second iteration; how fast the count falls is not known yet. The first iteration alone took longer than the whole global route stage, and the router held up to 42.7 GB of the machine's 47 GB, so no other run can go beside it at 8 threads.
+M2 holds 39,562 of the violations (58%), 22,269 of them end-of-line keep-outs and 6,241 shorts, and M3 another 15,968. M2 carries 213,582 um of wire and 813,991 vias up from it, against 433,642 um on M3. M2 is the first routing layer over the cells' M1 pins, and the global route had it at 37% of its tracks after the platform's 0.25 adjustment. The second iteration reached 10% after 7 minutes (``Completing 10% with 68688 violations``, 41.3 GB), and was stopped there, so how fast the count falls is not known yet. The first iteration alone took longer than the whole global route stage, and the router held up to 42.7 GB of the machine's 47 GB, so no other run can go beside it at 8 threads.
 
 Where the cells are
 -------------------
@@ -71,6 +71,11 @@ From an empty build folder, at 8 threads, this session:
      - pin access 11 min, first iteration 101 min, then stopped unfinished
 
 With a sign-off run of its own (about an hour, by the parts tried so far), a rebuild from nothing to a signed-off verdict does not fit one working session at these times.
+
+Probe G3a
+---------
+
+G3a repeated the first global route on the G3 database with M2 at a 0.5 adjustment (the other layers at 0.25), pin access first, at 6 threads. It was still clearing overflow at extra iteration 24 of 50 when it was stopped for landing, where G3's first route had needed 17. Halving M2's capacity leaves the global route short of tracks somewhere; where is not known yet.
 
 Next
 ----
