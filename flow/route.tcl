@@ -4,14 +4,36 @@ source flow/load.tcl
 load_stage $build_dir/7_grt.odb
 
 set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -output_drc $build_dir/reports/8_route_drc.rpt \
-  -droute_end_iter 64 -verbose 1
 
-# Antenna repair and routing again, until the rule holds or three rounds have passed.
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas
-  detailed_route -output_drc $build_dir/reports/8_route_drc.rpt \
-    -droute_end_iter 64 -verbose 1
+# The router ends after the iteration whose number is route_iterations (0 is the first), so 0
+# gives one iteration; the stock limit is 64. The global route of this database leaves M2 so full
+# that the first iteration takes about 100 min at 8 threads and ends with 68,688 violations, and a
+# second one runs slower still, so the stage routes one iteration and the layout that it hands on is
+# not clean (an open item in the README) until the placement leaves M2 more room.
+set route_iterations 0
+set drc_report $build_dir/reports/8_route_drc.rpt
+detailed_route -output_drc $drc_report -droute_end_iter $route_iterations -verbose 1
+write_db $build_dir/8_route.odb
+
+# The number of violations that the router left, from its report; a missing report stops the stage.
+proc route_violations {report} {
+  set stream [open $report]
+  set count [regexp -all -line {^\s*violation type:} [read $stream]]
+  close $stream
+  return $count
+}
+set violations [route_violations $drc_report]
+puts "Route: $violations violations after $route_iterations iterations"
+
+# Antenna repair and routing again, until the rule holds or three rounds have passed. Each round
+# routes again, so it runs only on a clean route; on a dirty one the antenna report stands as it is.
+if {$violations == 0} {
+  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route -output_drc $drc_report -droute_end_iter $route_iterations -verbose 1
+  }
+} else {
+  puts "Route: antenna repair skipped, the route is not clean"
 }
 check_antennas -report_file $build_dir/reports/8_route_antennas.rpt
 

@@ -1,5 +1,7 @@
 include = "signoff/adrift_ce.limits.toml"
 design = "design.json"
+# 121,000 cells flat: the decks, extraction and simulations of the final layout get twice the stock time-outs.
+patience = 2
 
 [files]
 synth = "build/flow/1_synth.v"
