@@ -31,9 +31,11 @@ set core_height [um [$core dy]]
 set aspect [expr {$core_height / $core_width}]
 verdict [expr {abs($aspect - 1.25) <= 0.0125}] [format "core %.3f x %.3f um, aspect %.4f (1.25 within 1%%)" $core_width $core_height $aspect]
 
+# Fill and decap cells, placed after routing, are not counted.
 set used 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
   set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilisation [expr {100 * $used / ($core_width * $core_height)}]
@@ -186,9 +188,12 @@ foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {[$shape isVia]} continue
-    if {[string range [[$shape getTechLayer] getName] 1 end] > 7} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+                        $odb::dbWireDecoder_VWIRE $odb::dbWireDecoder_POINT $odb::dbWireDecoder_RECT]
+        && [string range [[$decoder getLayer] getName] 1 end] > 7} {
       incr high
     }
   }

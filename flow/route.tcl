@@ -23,7 +23,7 @@ proc route_violations {report} {
   return $count
 }
 set violations [route_violations $drc_report]
-puts "Route: $violations violations after $route_iterations iterations"
+puts "Route: $violations violations in the report after iteration $route_iterations"
 
 # Antenna repair and routing again, until the rule holds or three rounds have passed. Each round
 # routes again, so it runs only on a clean route; on a dirty one the antenna report stands as it is.
@@ -55,6 +55,12 @@ write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build_dir/final.v
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# The extraction stays in the database until it is written and read back: without this the
+# stage's timing had no wire at all (R3).
+write_spef $build_dir/final.spef
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/final.spef
+}
 set stage 8_route
 source flow/report.tcl
 source flow/clock_report.tcl
