@@ -206,6 +206,36 @@ Each run that decided something is listed here, with a record where there is mor
      - 68,688 after the first iteration
      -
      - `route-1.rst`
+   * - R2
+     - ``eab5af6`` flow, end iteration 1 (G3 database)
+     - detailed route, second iteration; stopped at 30%
+     -
+     -
+     -
+     -
+     - 68,688 after the first iteration, 55,785 at 30% of the second
+     -
+     - `route-2.rst`
+   * - R3
+     - ``6f221b4`` (G3 database)
+     - detailed route, one iteration, fill, GDS
+     -
+     -
+     -
+     -
+     - 68,688 (45,547 in the report)
+     - 29,672
+     - `route-2.rst`
+   * - S1
+     - ``6f221b4`` (R3 layout)
+     - sign-off run of both modes, stopped in ``routing`` for landing
+     - -108.1
+     - -7,171
+     - -4.7
+     -
+     - 23 deck rules, 2,849 LVS shorts
+     - 29,672
+     - `signoff-1.rst`
    * - Q1 to Q3
      - ``1b0512d`` and ``eab5af6`` configurations, P7 and G3 databases
      - partial sign-off runs (logic, gate-level bench, placement, macros, grid)
