@@ -21,7 +21,7 @@ ORFS_RESULTS := $(BUILD)/orfs/results/asap7/adrift_ce/base
 OPENROAD := openroad -exit -no_splash -threads $(THREADS)
 COMMON := flow/load.tcl constraints/adrift_ce.sdc
 
-.PHONY: synth floorplan pdn scan place tree cts grt route gds ci signoff signoff-early check-floorplan clean-flow FORCE
+.PHONY: synth floorplan pdn scan place tree cts grt route gds ci signoff signoff-early grt-usage check-floorplan clean-flow FORCE
 
 # A stage depends on a stamp that holds the checksums of its own inputs. The stamp is rewritten
 # only when they change, so a fresh checkout over a kept build folder rebuilds nothing.
@@ -101,6 +101,10 @@ signoff:
 
 signoff-early: $(BUILD)/5_place.odb
 	signoff run signoff/adrift_ce.toml --early $(BUILD)/5_place.odb --out $(BUILD)/../signoff-early
+
+# Global route usage against capacity in 10 um bins, to judge a placement before detailed routing.
+grt-usage: $(BUILD)/7_grt.odb
+	DATABASE=$(BUILD)/7_grt.odb OUT=$(BUILD)/reports/7_grt_usage.txt $(OPENROAD) flow/grt_usage.tcl
 
 check-floorplan: $(BUILD)/5_place.odb
 	$(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_floorplan.log

@@ -6,12 +6,18 @@ masters named as their sources, and a map in PNG.
 REPORT is the router's -output_drc file and DEF the routed design's (for instance masters and the
 core's size). Writes OUT_PREFIX.txt and OUT_PREFIX.png. A line of the report that it cannot read
 stops it.
+
+The router writes the report from the database's marker categories, which keep at most 10,000
+markers of a type; the rest of that type is dropped, in the router's own order (R3: 12,969 shorts
+and 30,646 end-of-line keep-out markers, of which the report holds 10,000 each, none east of
+x = 171 um and 152 um). A type at that count is named as capped, and its map is incomplete.
 """
 import collections
 import re
 import sys
 
 BIN_UM = 10.0
+MARKER_CAP = 10000
 
 report, definition, prefix = sys.argv[1:4]
 
@@ -87,7 +93,12 @@ for m in markers:
 
 columns = int(width_um // BIN_UM) + 1
 rows = int(height_um // BIN_UM) + 1
-lines = [f"{len(markers)} violations in {report}", "", "by layer:"]
+by_type = collections.Counter(m["type"] for m in markers)
+capped = sorted(kind for kind, count in by_type.items() if count >= MARKER_CAP)
+lines = [f"{len(markers)} violations in {report}"]
+if capped:
+    lines.append(f"capped at {MARKER_CAP} entries, so counted and mapped only in part: " + ", ".join(capped))
+lines += ["", "by layer:"]
 lines += [f"  {layer:6s} {count:7d}" for layer, count in by_layer.most_common()]
 lines += ["", "by layer and type:"]
 lines += [f"  {layer:6s} {kind:24s} {count:7d}" for (layer, kind), count in by_layer_type.most_common()]

@@ -16,6 +16,7 @@ detailed_route -output_drc $drc_report -droute_end_iter $route_iterations -verbo
 write_db $build_dir/8_route.odb
 
 # The number of violations that the router left, from its report; a missing report stops the stage.
+# The report keeps at most 10,000 of a type, so a count over that is low, but zero is zero.
 proc route_violations {report} {
   set stream [open $report]
   set count [regexp -all -line {^\s*violation type:} [read $stream]]
@@ -23,7 +24,7 @@ proc route_violations {report} {
   return $count
 }
 set violations [route_violations $drc_report]
-puts "Route: $violations violations in the report after iteration $route_iterations"
+puts "Route: $violations violations in the report (at most 10,000 a type) after iteration $route_iterations"
 
 # Antenna repair and routing again, until the rule holds or three rounds have passed. Each round
 # routes again, so it runs only on a clean route; on a dirty one the antenna report stands as it is.
