@@ -226,7 +226,7 @@ Each run that decided something is listed here, with a record where there is mor
      - 68,688 (45,547 in the report)
      - 29,672
      - `route-2.rst`
-   * - S1
+   * - F1
      - ``6f221b4`` (R3 layout)
      - sign-off run of both modes, stopped in ``routing`` for landing
      - -108.1

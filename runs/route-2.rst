@@ -45,7 +45,7 @@ The stage's own report after R3 read +69.0 ps setup and -81.0 ps hold, with the 
    ss registers 11252 insertion_min_ps 327.5 insertion_mean_ps 455.8 insertion_max_ps 512.8 skew_ps 185.3
    ff registers 11252 insertion_min_ps 212.8 insertion_mean_ps 285.3 insertion_max_ps 325.1 skew_ps 112.3
 
-The sign-off run S1 (``runs/signoff-1.rst``) found the same setup figure to the picosecond. Every one of the worst paths starts at a read address register of the denoiser's register file (``denoiser/file/read_addr_q[...]``) and ends at an unload or lane operand register: the read selection, whose nets the router detoured through the congested window below. At global route the same paths had -7.3 ps.
+The sign-off run F1 (``runs/signoff-1.rst``) found the same setup figure to the picosecond. Every one of the worst paths starts at a read address register of the denoiser's register file (``denoiser/file/read_addr_q[...]``) and ends at an unload or lane operand register: the read selection, whose nets the router detoured through the congested window below. At global route the same paths had -7.3 ps.
 
 Where the violations are
 ------------------------

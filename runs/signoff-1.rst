@@ -1,7 +1,7 @@
-Sign-off run S1
+Sign-off run F1
 ===============
 
-S1 is ``bash flow/signoff.sh --record -j 13`` on the R3 layout (``build/flow/final.odb`` and the GDS that ``make gds`` streamed from it in 76 s), with the configuration of commit ``6f221b4`` (``patience = 2``) and no ``signoff/pending``: the sign-off command on both modes (``func`` at 904.2 ps, ``shift`` at 10 ns) at SS, TT and FF, then the project's own checks. It is the first run of every check on a detailed-routed layout.
+F1 is ``bash flow/signoff.sh --record -j 13`` on the R3 layout (``build/flow/final.odb`` and the GDS that ``make gds`` streamed from it in 76 s), with the configuration of commit ``6f221b4`` (``patience = 2``) and no ``signoff/pending``: the sign-off command on both modes (``func`` at 904.2 ps, ``shift`` at 10 ns) at SS, TT and FF, then the project's own checks. It is the first run of every check on a detailed-routed layout.
 
 The command's own lines, in the order they ended:
 
@@ -67,12 +67,12 @@ The IR step's own lines: VDD worst drop 11.3 mV of 0.7 V (1.62%, against the spe
 Not finished
 ------------
 
-The ``routing`` check (the router's own rule checker over the whole layout, in five strips at each of three tile sizes) had ended its first tile size and was in its second when the run was stopped, after 50 minutes, for landing; ``levels``, ``goals``, ``faults`` and ``record`` were waiting on it. So S1 is not a whole run: it has no verdict line and wrote no ``runs/signoff.csv``. ``routing`` is certain to fail on this layout, since the router itself left 68,688 violations (R3).
+The ``routing`` check (the router's own rule checker over the whole layout, in five strips at each of three tile sizes) had ended its first tile size and was in its second when the run was stopped, after 50 minutes, for landing; ``levels``, ``goals``, ``faults`` and ``record`` were waiting on it. So F1 is not a whole run: it has no verdict line and wrote no ``runs/signoff.csv``. ``routing`` is certain to fail on this layout, since the router itself left 68,688 violations (R3).
 
 Own checks
 ----------
 
-Run beside S1 on the same ``final.v`` and ``final.odb``, since ``flow/signoff.sh`` runs them only after the command ends:
+Run beside F1 on the same ``final.v`` and ``final.odb``, since ``flow/signoff.sh`` runs them only after the command ends:
 
 - scan shift (``tests/scan/scan_shift.py``): 17 passed, 0 failed, in 233 s; every flop of the 16 chains on the routed netlist.
 - reset (``tests/reset/reset_sim.py --self-test``): 22 passed, 0 failed; the self-test fails as it must (``rst_n never asserted``).
