@@ -124,9 +124,11 @@ set_io_pin_constraint -pin_names [lsort -dictionary $south] -region bottom:[expr
 place_pin -pin_name clk -layer M5 -location [list $middle 0.084] -pin_size {0.024 0.168}
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.096
 
-# The denoiser cluster is fenced east of the crossbar, centred on the band and sized for 50% density
-# with its flops at scan flop area, which keeps the register file and lanes close together. At 60%
-# the placer's padding and congestion inflation packed the register file at 99%.
+# The denoiser cluster is fenced east of the crossbar and sized for 40% density with its flops at
+# scan flop area, which keeps the register file and lanes close together. At 60% the placer's
+# padding and congestion inflation packed the register file at 99%. At 50% the placer's one-site
+# padding and repair left the region at 74% against 62% outside it, with no room for congestion
+# inflation, and the router's first iteration left a third of its violations over the file (R3).
 set denoise_cells {}
 set denoise_area 0.0
 foreach inst [$block getInsts] {
@@ -141,7 +143,7 @@ foreach inst [$block getInsts] {
 }
 set region_left [expr {$row_right + $side_channel}]
 set region_right [expr {$core_right - 12}]
-set region_height [expr {min($denoise_area / 0.5 / ($region_right - $region_left), $north_y - 6 - $core_bottom)}]
+set region_height [expr {min($denoise_area / 0.4 / ($region_right - $region_left), $north_y - 6 - $core_bottom)}]
 set region_bottom [expr {max($core_bottom, ($core_bottom + $core_top - $region_height) / 2)}]
 set region_bottom [expr {min($region_bottom, $north_y - 6 - $region_height)}]
 

@@ -24,7 +24,10 @@ define_pdn_grid -name macros -macro -cells {fakeram_256x128 fakeram7_256x256} -v
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.6 -pitch 4.32 -offset 1.08
 add_pdn_stripe -grid macros -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.7
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.08 0.08}
+# At most four rows of cuts where an M5 strap crosses an M8 strap: a full array across the 1.6 um of
+# M8 left M6 pads 1.55 um tall, against the deck's 640 nm on M6 (M6.W.2, 1,680 shapes over the
+# macros, 25 of them in the windows of sign-off run F1).
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows 4
 add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 pdngen

@@ -33,11 +33,59 @@ set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     lassign [$inst getLocation] x y
-    lappend flops [list $x $y $inst]
+    lappend flops [list $x $y $inst [[[$inst findITerm CLK] getNet] getName]]
   }
 }
 set flops [lsort -integer -index 0 $flops]
 set flop_count [llength $flops]
+
+# One half of a strip in scan order: bands of scan_band in y, climbing or descending, and inside a
+# band the flops of one clock net (a clock gate's output, or clk) together, by y. A shift from a
+# flop to one on another gate's branch crosses the tree's skew between the branches and takes hold
+# buffers. Ordered by y alone, 3,843 of 11,236 shifts crossed a branch and the tree's repair added
+# 16,704 hold buffers, most before scan inputs; with 8 um bands 1,718 cross, for 27 mm of scan
+# wire in place of 24 (both counted on the placement of P7).
+set scan_band [expr {round(8.0 * [$block getDbUnitsPerMicron])}]
+proc scan_order {half climbing} {
+  global scan_band
+  set bands [dict create]
+  foreach entry $half {
+    dict lappend bands [expr {[lindex $entry 1] / $scan_band}] $entry
+  }
+  set band_keys [lsort -integer [dict keys $bands]]
+  if {!$climbing} {
+    set band_keys [lreverse $band_keys]
+  }
+  set order {}
+  set direction [expr {$climbing ? "-increasing" : "-decreasing"}]
+  foreach band $band_keys {
+    set groups [dict create]
+    foreach entry [dict get $bands $band] {
+      dict lappend groups [lindex $entry 3] $entry
+    }
+    # The group of the last flop placed comes first, then the rest by their mean y.
+    set last [expr {[llength $order] ? [lindex $order end 3] : ""}]
+    set keyed {}
+    dict for {clock members} $groups {
+      set sum 0
+      foreach entry $members {
+        incr sum [lindex $entry 1]
+      }
+      set mean [expr {double($sum) / [llength $members]}]
+      lappend keyed [list [expr {$clock ne $last}] [expr {$climbing ? $mean : -$mean}] $clock]
+    }
+    set keyed [lsort -command {apply {{a b} {
+      if {[lindex $a 0] != [lindex $b 0]} { return [expr {[lindex $a 0] - [lindex $b 0]}] }
+      if {[lindex $a 1] < [lindex $b 1]} { return -1 }
+      if {[lindex $a 1] > [lindex $b 1]} { return 1 }
+      return [string compare [lindex $a 2] [lindex $b 2]]
+    }}} $keyed]
+    foreach item $keyed {
+      lappend order {*}[lsort -integer $direction -index 1 [dict get $groups [lindex $item 2]]]
+    }
+  }
+  return $order
+}
 
 # Chains are cut from the flops in order of x. Each climbs the west half of its strip and comes back
 # down the east half, so that it starts and ends near the scan pins on the south edge.
@@ -47,8 +95,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set strip [lrange $flops $start [expr {$start + $length - 1}]]
   set half [expr {$length / 2}]
   set order [concat \
-    [lsort -integer -increasing -index 1 [lrange $strip 0 [expr {$half - 1}]]] \
-    [lsort -integer -decreasing -index 1 [lrange $strip $half end]]]
+    [scan_order [lrange $strip 0 [expr {$half - 1}]] 1] \
+    [scan_order [lrange $strip $half end] 0]]
   incr start $length
 
   set scan_input [$block findBTerm "scan_in\[$chain\]"]
