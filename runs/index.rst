@@ -223,7 +223,7 @@ Each run that decided something is listed here, with a record where there is mor
      -
      -
      -
-     - 68,688 (45,547 in the report)
+     - 68,688 (45,547 in the report, which keeps 10,000 a type)
      - 29,672
      - `route-2.rst`
    * - F1
@@ -236,6 +236,26 @@ Each run that decided something is listed here, with a record where there is mor
      - 23 deck rules, 2,849 LVS shorts
      - 29,672
      - `signoff-1.rst`
+   * - F2
+     - ``6f221b4`` (R3 layout)
+     - whole sign-off run of both modes: SIGNOFF FAIL (open routing, drc, lvs, slack, clocks, electrical; record failed on a stale pending row)
+     - -108.1
+     - -7,171
+     - -4.7
+     -
+     - routing 55,631 markers and 10,156 shorts; 23 deck rules; 2,849 LVS shorts
+     - 29,672
+     - `signoff-2.rst`
+   * - P8
+     - ``8cd45c9`` (P7 synthesis)
+     - placement: denoiser fence at 40%, scan order by clock net in 8 um bands
+     - +5.4
+     - 0
+     - +11.8
+     -
+     -
+     - 27,821
+     - `route-3.rst`
    * - Q1 to Q3
      - ``1b0512d`` and ``eab5af6`` configurations, P7 and G3 databases
      - partial sign-off runs (logic, gate-level bench, placement, macros, grid)

@@ -4,46 +4,47 @@ Adrift-CE is the CSI-RS channel estimator of an NR handset modem, implemented as
 
 <img src="runs/route.png" width="320" alt="layout after one router iteration and fill (R3): eight estimate banks in two columns on the west, result SRAM in the north-east, denoiser between them">
 
-The design is **not signed off**. The RTL and the outline are frozen at commit `5a00112`. The frozen design has been placed (P7), given a clock tree with repair at SS and FF (K1), globally routed with repair (G3, setup -7.3 ps on five endpoints, hold met, no overflow) and detailed-routed for one router iteration (R3), which leaves 68,688 violations. From that layout a GDS was streamed and a sign-off run of both modes (F1) was started; it ran every check but `routing` (and the four that wait on it) before it was stopped for landing. The logic, function, grid, power and IR checks pass; DRC, LVS, slack, electrical and clocks fail. The violations, the setup misses and the slew misses gather in the denoiser's register file, which the placement packs too tightly for its wiring. Every miss is listed in `signoff/pending`.
+The design is **not signed off**. The RTL and the outline are frozen at commit `5a00112`. The frozen design has been placed (P7), given a clock tree with repair at SS and FF (K1), globally routed with repair (G3, setup -7.3 ps on five endpoints, hold met, no overflow) and detailed-routed for one router iteration (R3), which leaves 68,688 violations. From that layout a GDS was streamed, and the whole sign-off run of both modes F2 reached its verdict: `SIGNOFF FAIL adrift_ce (not signed off): 22 passed; failed: record; open: routing, drc, lvs, slack, clocks, electrical`. The function, logic, grid, power, IR and constraint checks pass; `record` failed only on a pending row that the run itself made stale, since removed. The violations, the setup misses and the slew misses gather in the denoiser's register file, which the placement packed too tightly for its wiring. Every miss is listed in `signoff/pending`. A second placement (P8, commit `8cd45c9`) gives the denoiser more room and orders the scan chains by clock gate; its tree (K2) came out with more skew, and its global route is judged below.
 
 ## Targets and results
 
-Run names refer to the table in [runs/index.rst](runs/index.rst). P7 and K1 ran the flow of commit `c3506e8`, G3 that of `eab5af6`, R3 and F1 that of `6f221b4`, which rebuilt synthesis, placement and the tree with the same figures as P7 and K1; all on the frozen RTL; the function figures come from B2, which ran `signoff --only design,bench` and then `--only coverage,mutants` on `5a00112`.
+Run names refer to the table in [runs/index.rst](runs/index.rst). P7 and K1 ran the flow of commit `c3506e8`, G3 that of `eab5af6`, R3, F1 and F2 that of `6f221b4`, P8 and K2 that of `8cd45c9`, which rebuilt synthesis, placement and the tree with the same figures as P7 and K1; all on the frozen RTL; the function figures come from B2, which ran `signoff --only design,bench` and then `--only coverage,mutants` on `5a00112`.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| clock, setup at SS, 5% OCV, 27 ps uncertainty | 904.2 ps, WNS >= 0 | +5.9 ps at placement (ideal clocks); -6.1 ps after the tree; -7.3 ps, five endpoints, at global route; -108.1 ps, 240 endpoints, TNS -7.171 ns on the one-iteration route | P7, K1, G3, F1 | not met |
+| clock, setup at SS, 5% OCV, 27 ps uncertainty | 904.2 ps, WNS >= 0 | +5.9 ps at placement (ideal clocks); -6.1 ps after the tree; -7.3 ps, five endpoints, at global route; -108.1 ps, 240 endpoints, TNS -7.171 ns on the one-iteration route | P7, K1, G3, F2 | not met |
 | placement milestone | WNS no worse than -45 ps | +5.9 ps | P7 | met |
 | register file read (`rf_read`) | one cycle | +24.8 ps after the tree, +5.3 ps at global route, -71.3 ps on the one-iteration route | K1, G3, R3 | not met |
-| hold at SS and FF | met | +3.8 ps after hold repair (16,704 hold buffers); +0.9 ps at global route; -4.7 ps, 3 endpoints at SS and 6 at FF, on the one-iteration route | K1, G3, F1 | not met |
-| clock skew at the registers | as small as the tree gives | 174.3 ps at SS, 104.2 ps at FF at global route; 185.3 ps at SS, 112.3 ps at FF, insertion 328 to 513 ps at SS, on the one-iteration route; port register skew 50.2 ps against sign-off's 45.2 ps, clock slew 65.3 ps against 60 ps at TT on 25 pins | G3, R3, F1 | recorded; sign-off's clock items not met |
+| hold at SS and FF | met | +3.8 ps after hold repair (16,704 hold buffers); +0.9 ps at global route; -4.7 ps, 3 endpoints at SS and 6 at FF, on the one-iteration route | K1, G3, F2 | not met |
+| clock skew at the registers | as small as the tree gives | 174.3 ps at SS, 104.2 ps at FF at global route; 185.3 ps at SS, 112.3 ps at FF, insertion 328 to 513 ps at SS, on the one-iteration route; port register skew 50.2 ps against sign-off's 45.2 ps, clock slew 65.3 ps against 60 ps at TT on 25 pins | G3, R3, F2 | recorded; sign-off's clock items not met |
 | SRAM clock against its launching registers | SRAM ahead (plan) | SRAMs 75 to 139 ps after their earliest launching register at SS, 47 to 97 ps at FF; padded by hold repair | G3 | not met as planned, see `runs/tree-1.rst` |
 | lane latency | at most 7 cycles | 6 cycles (`rtl/bfly_lane.sv`, checked by an assertion in every bench run) | B2 | met |
 | read latency | at most 4 cycles | 3 cycles, checked on every read in every bench run | B2 | met |
 | occasion latency, 32 ports, four antennas | 40,000 cycles and 60 us | 30,753 cycles, 27.8 us | B2 | met |
 | coverage | 90% of lines and branches | 100% and 100% | B2 | met |
 | mutants | at their bars | 100% of the general set, 95% of the control set | B2 | met |
-| utilisation and outline | 48% in a 1.25:1 rectangle | 48.1% of a 213.408 x 265.680 um core (1.245:1) at the floorplan, 49.1% after placement, 52.2% after hold repair, 52.7% at global route and on the routed layout | P7, K1, G3, F1 | met at the floorplan |
+| utilisation and outline | 48% in a 1.25:1 rectangle | 48.1% of a 213.408 x 265.680 um core (1.245:1) at the floorplan, 49.1% after placement, 52.2% after hold repair, 52.7% at global route and on the routed layout | P7, K1, G3, F2 | met at the floorplan |
 | SLVT share | at most 28% of cells | 3.1% after placement, 3.2% after the tree, 3.7% at global route | P7, K1, G3 | met |
 | cells | about 52,000 (estimate) | 97,903 synthesized, 99,921 placed, 119,627 after the tree, 121,362 at global route | P7, K1, G3 | plan corrected |
-| scan | 16 chains, every flop | 16 chains of 703 or 704 flops, 11,252 flops, flushed in simulation after the tree, after global route and on the routed netlist (17 passed, 0 failed) | V2, V3, F1 | met |
-| no control output unknown after reset | four-state simulation | 22 passed, 0 failed on the netlists after the tree, after global route and on the routed netlist | V2, V3, F1 | met |
+| scan | 16 chains, every flop | 16 chains of 703 or 704 flops, 11,252 flops, flushed in simulation after the tree, after global route and on the routed netlist (17 passed, 0 failed) | V2, V3, F2 | met |
+| no control output unknown after reset | four-state simulation | 22 passed, 0 failed on the netlists after the tree, after global route and on the routed netlist | V2, V3, F2 | met |
 | global route | no overflow | 0 overflow, 32.1% of the tracks | G3 | met |
 | routing layers | signals M1 to M7 | signals on M2 to M7, clock on M4 to M7 in global route | G3 | met in global route |
-| static IR drop | 3% per rail | 1.62% on VDD (11.3 mV) at 94.2 mW, supplies fed over their M9 pins | F1 | met |
-| DRC, LVS, antennas | clean | router: 68,688 violations after its first iteration; deck: 23 rules broken in 119 of 594 windows; LVS: 2,849 shorts; antennas: the kit has no rules for sign-off, 0 at global route | R3, F1 | not met |
+| static IR drop | 3% per rail | VDD 1.62% (11.3 mV), VSS 2.77% (19.4 mV, beside estimate bank 0) at 94.2 mW, supplies fed over their M9 pins | F2 | met, VSS with 0.23 points to spare |
+| DRC, LVS, antennas | clean | router: 68,688 violations after its first iteration; sign-off routing check: 55,631 markers in 40 rule items and 10,156 shorts, no open net; deck: 23 rules, 1,730 markers in 119 of 594 windows; LVS: 2,849 shorts; antennas: the kit has no rules for sign-off, 0 at global route | R3, F2 | not met |
 
 The cell count of the plan (52,000) was an estimate and is corrected by synthesis to about 98,000, with about 13,200 um2 of standard-cell area. The locked ceiling for the synthesized netlist is 156,000 cells. L stays at 2, because L = 1 cannot meet the occasion latency.
 
 ## What is closed and what is open
 
-Closed: the interface specification, the reference model and its checks, the RTL of every unit at full size, frozen at `5a00112` with the outline, the testbench (eleven runs, all passing), coverage and mutants at their bars, the constraints of both modes, placement that meets setup, the project's scan shift and four-state reset simulations, a flow through placement that CI runs on every landing, and, on the routed netlist and layout of F1, the sign-off command's function, logic, grid, macro, placement, power, IR, constraint and corner checks.
+Closed: the interface specification, the reference model and its checks, the RTL of every unit at full size, frozen at `5a00112` with the outline, the testbench (eleven runs, all passing), coverage and mutants at their bars, the constraints of both modes, placement that meets setup, the project's scan shift and four-state reset simulations, a flow through placement that CI runs on every landing, and, on the routed netlist and layout of F2 (and F1 before it), the sign-off command's function, logic, grid, macro, placement, power, IR, constraint and corner checks.
 
 Open, in the order of the next work:
 
 - A clean detailed route. R3 ([runs/route-2.rst](runs/route-2.rst)) ran the router for one iteration on G3 (1 h 51 min at 8 threads, 44.0 GB peak) and left 68,688 violations; a second iteration (R2) ran slower than the first and was stopped. A third of the violations lie in two 10 um columns over the denoiser's register file (64 entries of 32 bits, four read and four write ports, 16,628 cells), whose wiring does not fit at the density the placer gives it, though the global route showed no overflow there. The same window holds the worst setup paths (-108.1 ps from its read address registers) and the slew misses. Next: spread the file's cells (padding inside the denoiser fence, which has room), judge it by the global route's usage in that window, then route to the end and close the rest by ECO on the routed database.
-- The whole sign-off run. F1 ([runs/signoff-1.rst](runs/signoff-1.rst)) ran every check but `routing`, `levels`, `goals`, `faults` and `record` on the R3 layout before it was stopped for landing, so there is no verdict line and no `runs/signoff.csv` yet. Its misses stand in `signoff/pending`: setup, hold, slew, LVS shorts, 23 DRC rules, and two clock items over estimate bank 4 (one port register 50.2 ps from the mean against 45.2 ps, 25 clock pins at 65.3 ps slew at TT against 60 ps). The M6 width markers at x = 68 um are not traced yet. The own checks ran beside it on the routed netlist: scan shift 17 of 17, reset 22 of 22; the layout check failed on two faults of its own on the routed database and, fixed, passed on it.
-- Hold repair after the tree took 16,704 buffers, about half of them on scan shift paths (V2). The chains cross branches of the tree, and the SRAMs are clocked after their launching registers, so their inputs need padding too. A chain order that follows the tree, and SRAM clocks taken from higher up, are not tried yet.
+- The sign-off run. F2 ([runs/signoff-2.rst](runs/signoff-2.rst)) is the first whole run of the routed layout; it wrote `runs/signoff.csv`. Its misses stand in `signoff/pending`: setup, hold, slew, routing, LVS shorts, 23 DRC rules, and two clock items over estimate bank 4 (one port register 50.2 ps from the mean against 45.2 ps, 25 clock pins at 65.3 ps slew at TT against 60 ps). The deck's M6 width markers came from the macro grid's via stacks, and the grid no longer makes them (commit `8cd45c9`; the R3 layout predates it). The own checks passed on the routed netlist: layout, scan shift 17 of 17, reset 22 of 22.
+- Weakness: VSS drops 2.77% against the 3% limit at the north-west corner beside estimate bank 0, 1.7 times VDD's drop, with the same strap pattern; the cause is not traced. The grid database also holds 316 markers of pdngen's "Via" category, which have not been read.
+- Hold repair after the tree took 16,704 buffers (K1). Traced to the pin that each chain of them ends at, 7,125 end at scan inputs, 5,565 at buffer and gate inputs and 2,544 at SRAM inputs ([runs/route-3.rst](runs/route-3.rst)). Ordering the chains by clock gate (P8) halved the shifts that cross branches of the tree and cut the scan-input share to 5,254, but K2's tree had 251 ps of skew at SS against 164 ps, and the total stayed at 16,169. SRAM clocks taken from higher up the tree are not tried yet.
 - One surviving control mutant in smoothing (the reset value of `band_valid_q`) is believed unobservable, which is not proved.
 - RTL assertions in the register file and the FFT sequencer fire at time 0 when registers start random, before reset. signoff's RTL runs start from zero, and the gate-level runs have no assertions.
 
