@@ -42,8 +42,8 @@ Closed: the interface specification, the reference model and its checks, the RTL
 Open, in the order of the next work:
 
 - A clean detailed route. R3 ([runs/route-2.rst](runs/route-2.rst)) ran the router for one iteration on G3 (1 h 51 min at 8 threads, 44.0 GB peak) and left 68,688 violations; a second iteration (R2) ran slower than the first and was stopped. A third of the violations lie in two 10 um columns over the denoiser's register file (64 entries of 32 bits, four read and four write ports, 16,628 cells), whose wiring does not fit at the density the placer gives it, though the global route showed no overflow there. The same window holds the worst setup paths (-108.1 ps from its read address registers) and the slew misses. Next: spread the file's cells (padding inside the denoiser fence, which has room), judge it by the global route's usage in that window, then route to the end and close the rest by ECO on the routed database.
-- The sign-off run. F2 ([runs/signoff-2.rst](runs/signoff-2.rst)) is the first whole run of the routed layout; it wrote `runs/signoff.csv`. Its misses stand in `signoff/pending`: setup, hold, slew, routing, LVS shorts, 23 DRC rules, and two clock items over estimate bank 4 (one port register 50.2 ps from the mean against 45.2 ps, 25 clock pins at 65.3 ps slew at TT against 60 ps). The deck's M6 width markers came from the macro grid's via stacks, and the grid no longer makes them (commit `8cd45c9`; the R3 layout predates it). The own checks passed on the routed netlist: layout, scan shift 17 of 17, reset 22 of 22.
-- Weakness: VSS drops 2.77% against the 3% limit at the north-west corner beside estimate bank 0, 1.7 times VDD's drop, with the same strap pattern; the cause is not traced. The grid database also holds 316 markers of pdngen's "Via" category, which have not been read.
+- The sign-off run. F2 ([runs/signoff-2.rst](runs/signoff-2.rst)) is the first whole run of the routed layout; `runs/signoff.csv` is the figures file that its `--record` wrote, committed as generated. Its misses stand in `signoff/pending`: setup, hold, slew, routing, LVS shorts, 23 DRC rules, and two clock items over estimate bank 4 (one port register 50.2 ps from the mean against 45.2 ps, 25 clock pins at 65.3 ps slew at TT against 60 ps). The deck's M6 width markers came from the macro grid's via stacks, and the grid no longer makes them (commit `8cd45c9`; the R3 layout predates it). The own checks passed on the routed netlist: layout, scan shift 17 of 17, reset 22 of 22.
+- Weakness: VSS drops 2.77% against the 3% limit at the north-west corner beside estimate bank 0, 1.7 times VDD's drop. Read from the grid database: in the 15 um channel west of the bank columns, beside the banks, the rails reach M9 through one via stack a net, VDD's at x = 9.7 um near the channel's middle and VSS's at x = 4.8 um near its west end; the VSS strap at x = 14.9 um, which half overhangs the bank's halo, gets no stack there (it does in the rows between the bank rows). The cells at the channel's east end are thus 11 um of rail from VSS. The fix is a strap offset that puts both nets' straps inside the channel; not tried yet, since it changes the grid under every stage. The grid database also holds 316 markers of pdngen's "Via" category, which have not been read.
 - Hold repair after the tree took 16,704 buffers (K1). Traced to the pin that each chain of them ends at, 7,125 end at scan inputs, 5,565 at buffer and gate inputs and 2,544 at SRAM inputs ([runs/route-3.rst](runs/route-3.rst)). Ordering the chains by clock gate (P8) halved the shifts that cross branches of the tree and cut the scan-input share to 5,254, but K2's tree had 251 ps of skew at SS against 164 ps, and the total stayed at 16,169. SRAM clocks taken from higher up the tree are not tried yet.
 - One surviving control mutant in smoothing (the reset value of `band_valid_q`) is believed unobservable, which is not proved.
 - RTL assertions in the register file and the FFT sequencer fire at time 0 when registers start random, before reset. signoff's RTL runs start from zero, and the gate-level runs have no assertions.
@@ -58,7 +58,7 @@ It runs `signoff run signoff/adrift_ce.toml --only lock,design,bench,mutants`, t
 
 `make signoff` builds every stage into `build/flow` and runs `flow/signoff.sh` (`SIGNOFF_ARGS=--record` passes `--record` to the sign-off command): the sign-off command on `signoff/adrift_ce.toml`, then the project's own checks, which are the floorplan and layout check (`flow/check_floorplan.tcl`, on the final database), the scan shift simulation and its self-test (`tests/scan/scan_shift.py`) and the four-state reset simulation with its self-test (`tests/reset/reset_sim.py`). Read latency and lane latency are checked by the testbench in every run. It takes hours.
 
-Stage targets, each saving a database: `make synth`, `floorplan`, `pdn`, `scan`, `place`, `tree`, `cts`, `grt`, `route` and `gds`, with `BUILD=` for the folder (default `build/flow`) and `THREADS=`. A stage is redone when the checksum of its own inputs changes. `make signoff-early` and `make check-floorplan` check a placed database. `python3 model/make_cases.py` regenerates the test cases in `tests/cases/`.
+Stage targets, each saving a database: `make synth`, `floorplan`, `pdn`, `scan`, `place`, `tree`, `cts`, `grt`, `route` and `gds`, with `BUILD=` for the folder (default `build/flow`) and `THREADS=`. A stage is redone when the checksum of its own inputs changes. `make signoff-early` and `make check-floorplan` check a placed database; `make grt-usage` writes the global route's usage against capacity in 10 um bins (`flow/grt_usage.tcl`), by which a placement is judged before detailed routing; `python3 flow/drc_map.py` maps the detailed router's report. `python3 model/make_cases.py` regenerates the test cases in `tests/cases/`.
 
 ## Tools
 
