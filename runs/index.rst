@@ -256,6 +256,26 @@ Each run that decided something is listed here, with a record where there is mor
      -
      - 27,821
      - `route-3.rst`
+   * - K2
+     - ``8cd45c9`` (P8 database)
+     - clock tree and repair at SS and FF
+     - -7.0
+     - -7.0
+     - +13.9
+     -
+     -
+     - 29,542
+     - `route-3.rst`
+   * - G4
+     - ``8cd45c9`` (K2 database)
+     - global route with repair
+     - -11.7
+     - -12.9
+     - +10.2
+     - 0
+     -
+     - 29,730
+     - `route-3.rst`
    * - Q1 to Q3
      - ``1b0512d`` and ``eab5af6`` configurations, P7 and G3 databases
      - partial sign-off runs (logic, gate-level bench, placement, macros, grid)

@@ -102,3 +102,38 @@ The hold buffers, each traced forward through other hold buffers to the first pi
    others                 653      627
 
 The scan order took 26% off the buffers before scan inputs, and the wider skew added them back elsewhere. The README's earlier "about half on scan shift paths" read the names of top-level buffers only; 43% is the figure for K1.
+
+G4: global route of K2
+----------------------
+
+``flow/grt.tcl`` of the same commit on K2. Both routes ended with no overflow; G4's first route needed 5 extra iterations and G3's 17, and the two full routes took 4 min 15 s and 5 min 33 s against 15 min 35 s and 11 min 8 s. The stage's figures against G3:
+
+::
+
+                      G3 (on K1)                   G4 (on K2)
+   setup, SS          -7.3 ps, 5 endpoints         -11.7 ps, 2 endpoints, TNS -12.9 ps
+   rf_read            +5.3 ps                      +9.6 ps
+   hold               +0.9 ps                      +10.2 ps
+   skew, SS / FF      174.3 / 104.2 ps             289.1 / 185.0 ps
+   cells              121,362                      121,250
+   usage, M2 to M7    32.1%                        34.0%
+   wirelength         1,603,390 um (first route)   1,676,756 um (first route)
+
+``make grt-usage`` on both, in 10 um bins of M2 to M7 together:
+
+::
+
+                                       G3       G4
+   bins at 85% or more                 44       14
+     of them east of x = 150 um        34        3
+   fullest bin                      0.903    0.894
+   file window (x 150 to 200 um,
+   y 50 to 170 um), mean / fullest  0.824 / 0.903   0.802 / 0.863
+   file window (x 160 to 190 um, y 60 to 160 um), mean by layer:
+     M2                             0.892    0.839
+     M3                             0.935    0.920
+     M4                             0.856    0.760
+     M5                             0.922    0.917
+   whole die, M2 to M7              0.612    0.623
+
+By the measure that picked out R3's violations, the register file's window is no longer the crowded part of the block; its vertical layers M3 and M5 are still over 90%. The fullest bins are now beside the SRAM columns (x = 30 to 80 um, y = 40 to 70 and 190 to 220 um), where R3 left thin lines of violations along the macros' pin edges. Wire grew 4.6%, from the spread fence and the longer scan chains, and the tree's skew grew with the file's spread (K2 above).
