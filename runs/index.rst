@@ -276,6 +276,16 @@ Each run that decided something is listed here, with a record where there is mor
      -
      - 29,730
      - `route-3.rst`
+   * - R4
+     - ``8cd45c9`` (G4 database)
+     - detailed route, one iteration, fill
+     -
+     -
+     -
+     -
+     - 60,750
+     - 29,730
+     - `route-3.rst`
    * - Q1 to Q3
      - ``1b0512d`` and ``eab5af6`` configurations, P7 and G3 databases
      - partial sign-off runs (logic, gate-level bench, placement, macros, grid)

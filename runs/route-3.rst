@@ -137,3 +137,44 @@ G4: global route of K2
    whole die, M2 to M7              0.612    0.623
 
 By the measure that picked out R3's violations, the register file's window is no longer the crowded part of the block; its vertical layers M3 and M5 are still over 90%. The fullest bins are now beside the SRAM columns (x = 30 to 80 um, y = 40 to 70 and 190 to 220 um), where R3 left thin lines of violations along the macros' pin edges. Wire grew 4.6%, from the spread fence and the longer scan chains, and the tree's skew grew with the file's spread (K2 above).
+
+R4: one router iteration on G4
+------------------------------
+
+R4 is ``flow/route.tcl`` of commit ``8cd45c9`` run by hand on G4 (``BUILD_DIR=build/p5 openroad -threads 8 flow/route.tcl``): ``make route`` would have rebuilt from the grid stage, whose script changed after P8. One iteration, as in R3. The router's own lines:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 60750.
+   [INFO DRT-0267] cpu time = 13:02:02, elapsed time = 01:41:08, memory = 41432.15 (MB), peak = 43287.92 (MB)
+   Total wire length = 1454598 um.     Total number of vias = 1549266.
+
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0      0    570      0    791      0     45      0     39      0
+   EOL                  0      0   4261      0   1119      0    445      0    101      0     13      0      1
+   Metal Spacing      145      0   1574      0   1779      0    710      0    886      0    469      0     42
+   Recheck             19      0   4718      0   3236      0   1340      0    433      0     78      0     14
+   Short                0      1   5079    227   3939     24    542    100    611      6     57     12     25
+   eolKeepOut           0      0  21180      0   3465      0   2112      0    445      0     75      0     21
+
+60,750 violations against R3's 68,688 (-11.6%), in 1 h 41 min against 1 h 51 min, with a peak of 43.3 GB; wire 1,454,598 um against 1,375,979 um. Shorts fell from 12,969 to 10,623 and end-of-line keep-outs from 30,646 to 27,298.
+
+In the report's uncapped types (all but shorts and end-of-line keep-outs, which stop at 10,000 each), counted in the same windows:
+
+::
+
+                                          R3       R4
+   register file, x 150 to 200 um,     12,438    7,760
+     y 50 to 170 um
+   beside the SRAM columns,             6,173    6,147
+     x 20 to 100 um
+   elsewhere                            6,936    9,292
+   all                                 25,547   23,199
+
+``python3 flow/drc_map.py`` on R4's report (``runs/route-drc-r4.png``, same scale as ``runs/route-drc.png``): the busiest bins are still in the denoiser, now at x 150 to 180 um and y 60 to 130 um, at 420 to 621 a bin against R3's 500 to 1,066. So the file's window lost 38% of its uncapped violations and its peak, which the usage measure foretold, but the rest of the block did not improve, and the router's first iteration is still far from clean: in R3 the bins at 50 to 85% usage held 60 to 90 violations each and most of the total, and those are what the next iterations must clear, and each iteration costs about 1 h 40 min and 43 GB at 8 threads on this machine.
+
+Where this leaves the route
+---------------------------
+
+- The fence change is kept: it did what the usage measure said, and the tree's skew that came with it is for the tree, not the placement, to fix.
+- The router cannot reach a clean route on this machine in one stage of a session: 60,750 after one iteration, with about 1 h 40 min an iteration. The next step is to lower the baseline everywhere, not only in the file: the placement density of 0.62 and the global route's layer adjustment of 0.25 on M2 to M7 give 62% mean usage and 85% or more in 14 bins; both are to be set from the usage map, judged at global route, before the next detailed route.

@@ -4,7 +4,7 @@ Adrift-CE is the CSI-RS channel estimator of an NR handset modem, implemented as
 
 <img src="runs/route.png" width="320" alt="layout after one router iteration and fill (R3): eight estimate banks in two columns on the west, result SRAM in the north-east, denoiser between them">
 
-The design is **not signed off**. The RTL and the outline are frozen at commit `5a00112`. The frozen design has been placed (P7), given a clock tree with repair at SS and FF (K1), globally routed with repair (G3, setup -7.3 ps on five endpoints, hold met, no overflow) and detailed-routed for one router iteration (R3), which leaves 68,688 violations. From that layout a GDS was streamed, and the whole sign-off run of both modes F2 reached its verdict: `SIGNOFF FAIL adrift_ce (not signed off): 22 passed; failed: record; open: routing, drc, lvs, slack, clocks, electrical`. The function, logic, grid, power, IR and constraint checks pass; `record` failed only on a pending row that the run itself made stale, since removed. The violations, the setup misses and the slew misses gather in the denoiser's register file, which the placement packed too tightly for its wiring. Every miss is listed in `signoff/pending`. A second placement (P8, commit `8cd45c9`) gives the denoiser more room and orders the scan chains by clock gate; its tree (K2) came out with more skew, and its global route is judged below.
+The design is **not signed off**. The RTL and the outline are frozen at commit `5a00112`. The frozen design has been placed (P7), given a clock tree with repair at SS and FF (K1), globally routed with repair (G3, setup -7.3 ps on five endpoints, hold met, no overflow) and detailed-routed for one router iteration (R3), which leaves 68,688 violations. From that layout a GDS was streamed, and the whole sign-off run of both modes F2 reached its verdict: `SIGNOFF FAIL adrift_ce (not signed off): 22 passed; failed: record; open: routing, drc, lvs, slack, clocks, electrical`. The function, logic, grid, power, IR and constraint checks pass; `record` failed only on a pending row that the run itself made stale, since removed. The violations, the setup misses and the slew misses gather in the denoiser's register file, which the placement packed too tightly for its wiring. Every miss is listed in `signoff/pending`. A second placement (P8, commit `8cd45c9`) gives the denoiser more room and orders the scan chains by clock gate; its tree (K2) came out with more skew, and its global route and one router iteration on it (R4) are described below.
 
 ## Targets and results
 
@@ -41,7 +41,7 @@ Closed: the interface specification, the reference model and its checks, the RTL
 
 Open, in the order of the next work:
 
-- A clean detailed route. R3 ([runs/route-2.rst](runs/route-2.rst)) ran the router for one iteration on G3 (1 h 51 min at 8 threads, 44.0 GB peak) and left 68,688 violations; a second iteration (R2) ran slower than the first and was stopped. The global route's usage, summed in 10 um bins (`make grt-usage`), predicts where: G3's 44 bins at 85% or more held 337 violations each against 60 to 90 elsewhere, 34 of them over the denoiser's register file (64 entries of 32 bits, four read and four write ports), though no bin overflowed ([runs/route-3.rst](runs/route-3.rst)). The cause was the denoiser fence, which the placer had filled to 74% against 62% outside it. P8 sizes the fence for 40%: at its global route (G4) 14 bins stand at 85% or more, 3 of them over the file, and the fullest lie beside the SRAM columns' pin edges. The file's spread lengthened its entries' gated clock nets, and the tree's skew rose from 174 to 289 ps at SS (setup -11.7 ps at G4 against -7.3 ps). Next: R4, one router iteration on G4, to confirm the measure; then the tree's balance of the file's gated branches (delay on the early branches after the tree), the channels beside the SRAM pins, and routing to the end with the timing ECO.
+- A clean detailed route. R3 ([runs/route-2.rst](runs/route-2.rst)) ran the router for one iteration on G3 (1 h 51 min at 8 threads, 44.0 GB peak) and left 68,688 violations; a second iteration (R2) ran slower than the first and was stopped. The global route's usage, summed in 10 um bins (`make grt-usage`), predicts where: G3's 44 bins at 85% or more held 337 violations each against 60 to 90 elsewhere, 34 of them over the denoiser's register file (64 entries of 32 bits, four read and four write ports), though no bin overflowed ([runs/route-3.rst](runs/route-3.rst)). The cause was the denoiser fence, which the placer had filled to 74% against 62% outside it. P8 sizes the fence for 40%: at its global route (G4) 14 bins stand at 85% or more, 3 of them over the file, and the fullest lie beside the SRAM columns' pin edges. The file's spread lengthened its entries' gated clock nets, and the tree's skew rose from 174 to 289 ps at SS (setup -11.7 ps at G4 against -7.3 ps). R4, one router iteration on G4, left 60,750 violations against 68,688 (1 h 41 min, 43.3 GB): 38% fewer of the uncapped types over the file, none fewer elsewhere ([runs/route-drc-r4.png](runs/route-drc-r4.png)). At about 1 h 40 min an iteration the router cannot be run to the end in one session from that baseline. Next: lower the usage everywhere (placement density and the global route's layer adjustments, set from the usage map and judged at global route), the tree's balance of the file's gated branches (delay on the early branches after the tree), the channels beside the SRAM pins, then routing to the end with the timing ECO.
 - The sign-off run. F2 ([runs/signoff-2.rst](runs/signoff-2.rst)) is the first whole run of the routed layout; `runs/signoff.csv` is the figures file that its `--record` wrote, committed as generated. Its misses stand in `signoff/pending`: setup, hold, slew, routing, LVS shorts, 23 DRC rules, and two clock items over estimate bank 4 (one port register 50.2 ps from the mean against 45.2 ps, 25 clock pins at 65.3 ps slew at TT against 60 ps). The deck's M6 width markers came from the macro grid's via stacks, and the grid no longer makes them (commit `8cd45c9`; the R3 layout predates it). The own checks passed on the routed netlist: layout, scan shift 17 of 17, reset 22 of 22.
 - Weakness: VSS drops 2.77% against the 3% limit at the north-west corner beside estimate bank 0, 1.7 times VDD's drop. Read from the grid database: in the 15 um channel west of the bank columns, beside the banks, the rails reach M9 through one via stack a net, VDD's at x = 9.7 um near the channel's middle and VSS's at x = 4.8 um near its west end; the VSS strap at x = 14.9 um, which half overhangs the bank's halo, gets no stack there (it does in the rows between the bank rows). The cells at the channel's east end are thus 11 um of rail from VSS. The fix is a strap offset that puts both nets' straps inside the channel; not tried yet, since it changes the grid under every stage. The grid database also holds 316 markers of pdngen's "Via" category, which have not been read.
 - Hold repair after the tree took 16,704 buffers (K1). Traced to the pin that each chain of them ends at, 7,125 end at scan inputs, 5,565 at buffer and gate inputs and 2,544 at SRAM inputs ([runs/route-3.rst](runs/route-3.rst)). Ordering the chains by clock gate (P8) halved the shifts that cross branches of the tree and cut the scan-input share to 5,254, but K2's tree had 251 ps of skew at SS against 164 ps, and the total stayed at 16,169. SRAM clocks taken from higher up the tree are not tried yet.
