@@ -8,7 +8,7 @@ The design is **not signed off**. The RTL and the outline are frozen at commit `
 
 ## Targets and results
 
-Run names refer to the table in [runs/index.rst](runs/index.rst). P7 and K1 ran the flow of commit `c3506e8`, G3 that of `eab5af6`, R3, F1 and F2 that of `6f221b4`, P8 and K2 that of `8cd45c9`, which rebuilt synthesis, placement and the tree with the same figures as P7 and K1; all on the frozen RTL; the function figures come from B2, which ran `signoff --only design,bench` and then `--only coverage,mutants` on `5a00112`.
+Run names refer to the table in [runs/index.rst](runs/index.rst). P7 and K1 ran the flow of commit `c3506e8`, G3 that of `eab5af6`, R3, F1 and F2 that of `6f221b4` (which rebuilt synthesis, placement and the tree with the same figures as P7 and K1), and P8, K2, G4 and R4 that of `8cd45c9` from P7's synthesis, with the grid of the commit before it; all on the frozen RTL. The flow as committed (fence at 40%, scan order by clock net, and the macro grid's four rows of cuts together) has not been run to the end yet, so the targets below give the sign-off figures of F2 on the R3 layout; the function figures come from B2, which ran `signoff --only design,bench` and then `--only coverage,mutants` on `5a00112`.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
