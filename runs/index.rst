@@ -279,9 +279,9 @@ Each run that decided something is listed here, with a record where there is mor
    * - R4
      - ``8cd45c9`` (G4 database)
      - detailed route, one iteration, fill
-     -
-     -
-     -
+     - -92.4
+     - -6,821
+     - -5.7
      -
      - 60,750
      - 29,730

@@ -159,6 +159,18 @@ R4 is ``flow/route.tcl`` of commit ``8cd45c9`` run by hand on G4 (``BUILD_DIR=bu
 
 60,750 violations against R3's 68,688 (-11.6%), in 1 h 41 min against 1 h 51 min, with a peak of 43.3 GB; wire 1,454,598 um against 1,375,979 um. Shorts fell from 12,969 to 10,623 and end-of-line keep-outs from 30,646 to 27,298.
 
+The stage's timing, on its extraction read back for SS and FF (as for R3 in ``runs/route-2.rst``):
+
+::
+
+   setup_wns_ps -92.4    setup_violations 231    setup_tns_ps -6820.9    (R3: -108.1, 240, -7170.6)
+   rf_read_wns_ps -64.5                                                  (R3: -71.3)
+   hold_wns_ps -5.7      hold_violations 4                               (R3: -4.7)
+   ss registers insertion 316.6 to 598.8 ps, skew 282.2 ps               (R3: 327.5 to 512.8, 185.3)
+   ff registers insertion 196.9 to 370.5 ps, skew 173.6 ps               (R3: 212.8 to 325.1, 112.3)
+
+The worst paths still start at the register file's read address registers (``denoiser/file/read_addr_q[...]`` to the lanes' operand registers).
+
 In the report's uncapped types (all but shorts and end-of-line keep-outs, which stop at 10,000 each), counted in the same windows:
 
 ::
