@@ -48,4 +48,4 @@ P7 places the netlist of P6 (commit ``5a00112``, the frozen RTL) with the synthe
      - 4.7%
      - 3.1%
 
-The synthesis buffer trees are balanced, while ``repair_design`` rebuilt the removed ones as serial chains of wide buffers that timing repair did not undo. Probe P2 had judged removal on slack before timing repair only, where it looked better. With the crossbar selects now registered locally, the fanouts that P2 had pointed at no longer set the worst paths. P7 meets setup at placement with ideal clocks, against the milestone of -45 ps, and its database is the one taken on to the clock tree.
+The synthesis buffer trees are balanced, while ``repair_design`` rebuilt the removed ones as serial chains of wide buffers that timing repair did not undo. Probe P2 had judged removal on slack before timing repair only, where it looked better. With the crossbar selects now registered locally, the fanouts that P2 had pointed at no longer set the worst paths. P7 meets setup at placement with ideal clocks, against the target of -45 ps at placement, and its database is the one taken on to the clock tree.

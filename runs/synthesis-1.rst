@@ -49,4 +49,4 @@ The first synthesis of the whole RTL (S1) counted 108,632 cells against the plan
 
 Counts include each unit's submodules and clock gates. Most of the excess over the plan is structural. Each of the four file read ports is a 64:1 selection over 32 bits and each entry has a 4:1 write selection (16,416 cells). Each lane splits its 16 x 16 products into four partial products to fit one cycle at SS. The Walsh network has 96 adders. The two 64-bit crossbars take about 3,100 cells each, and smoothing keeps 512 bits of subband sums.
 
-L stays at 2, because at L = 1 a pair takes 441 cycles in the denoiser's own bench and an occasion about 57,000 cycles, over the 40,000-cycle limit. The planned size is corrected instead. The standard-cell area, about 11,700 um2 at synthesis, is about 17% above the area that the plan's outline assumed, so the outline grows only slightly (211.2 x 263.5 um core against the plan's 200 x 250 um).
+L stays at 2, as the specification plans it and gives the occasion latency for it. At L = 1 a pair takes 441 cycles in the denoiser's own bench and an occasion about 57,000 cycles (51.5 us), within the 60 us but over the 40,000 cycles that the specification's latency goal states for L = 2. The planned size is corrected instead. The standard-cell area, about 11,700 um2 at synthesis, is about 17% above the area that the plan's outline assumed, so the outline grows only slightly (211.2 x 263.5 um core against the plan's 200 x 250 um).

@@ -82,3 +82,8 @@ max = 40000
 figure = "occasion_us"
 value = "bench_occasion_cycles * period_ns / 1000"
 max = 60
+
+# outline fixed at RTL freeze: 217.728 x 270.000 um die, 48% utilisation of a 1.25:1 core
+[[goal]]
+figure = "die_area_um2"
+max = 58786.6

@@ -13,7 +13,7 @@ Run names refer to the table in [runs/index.rst](runs/index.rst). P7 and K1 ran 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
 | clock, setup at SS, 5% OCV, 27 ps uncertainty | 904.2 ps, WNS >= 0 | +5.9 ps at placement (ideal clocks); -6.1 ps after the tree; -7.3 ps, five endpoints, at global route; -108.1 ps, 240 endpoints, TNS -7.171 ns on the one-iteration route | P7, K1, G3, F2 | not met |
-| placement milestone | WNS no worse than -45 ps | +5.9 ps | P7 | met |
+| setup at placement | WNS no worse than -45 ps | +5.9 ps | P7 | met |
 | register file read (`rf_read`) | one cycle | +24.8 ps after the tree, +5.3 ps at global route, -71.3 ps on the one-iteration route | K1, G3, R3 | not met |
 | hold at SS and FF | met | +3.8 ps after hold repair (16,704 hold buffers); +0.9 ps at global route; -4.7 ps, 3 endpoints at SS and 6 at FF, on the one-iteration route | K1, G3, F2 | not met |
 | clock skew at the registers | as small as the tree gives | 174.3 ps at SS, 104.2 ps at FF at global route; 185.3 ps at SS, 112.3 ps at FF, insertion 328 to 513 ps at SS, on the one-iteration route; port register skew 50.2 ps against sign-off's 45.2 ps, clock slew 65.3 ps against 60 ps at TT on 25 pins | G3, R3, F2 | recorded; sign-off's clock items not met |
@@ -33,7 +33,7 @@ Run names refer to the table in [runs/index.rst](runs/index.rst). P7 and K1 ran 
 | static IR drop | 3% per rail | VDD 1.62% (11.3 mV), VSS 2.77% (19.4 mV, beside estimate bank 0) at 94.2 mW, supplies fed over their M9 pins | F2 | met, VSS with 0.23 points to spare |
 | DRC, LVS, antennas | clean | router: 68,688 violations after its first iteration; sign-off routing check: 55,631 markers in 40 rule items and 10,156 shorts, no open net; deck: 23 rules, 1,730 markers in 119 of 594 windows; LVS: 2,849 shorts; antennas: the kit has no rules for sign-off, 0 at global route | R3, F2 | not met |
 
-The cell count of the plan (52,000) was an estimate and is corrected by synthesis to about 98,000, with about 13,200 um2 of standard-cell area. The locked ceiling for the synthesized netlist is 156,000 cells. L stays at 2, because L = 1 cannot meet the occasion latency.
+The cell count of the plan (52,000) was an estimate and is corrected by synthesis to about 98,000, with about 13,200 um2 of standard-cell area. The locked ceiling for the synthesized netlist is 156,000 cells. L stays at 2, as the specification plans it and gives the occasion latency for it. At L = 1 an occasion takes about 57,000 cycles (51.5 us), within the 60 us but over the 40,000 cycles that the specification's latency goal states for L = 2, so the size estimate is corrected instead.
 
 ## What is closed and what is open
 
