@@ -299,7 +299,20 @@ module fft_seq #(
   end
 
   // loader protocol
-  assert property (@(posedge clk) disable iff (rst) !pair_start || (pair_ready && !loading_q));
-  assert property (@(posedge clk) disable iff (rst) !load_valid || loading_q);
+`ifndef SYNTHESIS
+  // The checks wait for the first edge that samples rst high, since registers can start random.
+  // The register file's checks read this flag as well.
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst)
+      reset_seen <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !pair_start || (pair_ready && !loading_q));
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !load_valid || loading_q);
+`endif
 
 endmodule

@@ -65,11 +65,15 @@ module regfile #(
   end
 
   // one write port per entry and cycle
+`ifndef SYNTHESIS
+  // The file has no reset, so the check reads the reset and first-reset flag of the denoiser's
+  // sequencer by upward reference.
   for (genvar first = 0; first < WRITE_PORTS; first++) begin : gen_conflict
     for (genvar second = first + 1; second < WRITE_PORTS; second++) begin : gen_pair
-      assert property (@(posedge clk)
+      assert property (@(posedge clk) disable iff (denoise.rst || !denoise.sequencer.reset_seen)
         !(write_enable[first] && write_enable[second] && write_addr[first] == write_addr[second]));
     end
   end
+`endif
 
 endmodule
