@@ -37,7 +37,7 @@ $(eval $(call stamp,floorplan,flow/floorplan.tcl $(COMMON)))
 $(eval $(call stamp,pdn,flow/pdn.tcl $(COMMON)))
 $(eval $(call stamp,scan,flow/scan.tcl $(COMMON)))
 $(eval $(call stamp,place,flow/place.tcl flow/stitch.tcl flow/report.tcl $(COMMON)))
-$(eval $(call stamp,tree,flow/cts.tcl flow/clock_report.tcl flow/report.tcl $(COMMON)))
+$(eval $(call stamp,tree,flow/cts.tcl flow/clock_balance.tcl flow/clock_report.tcl flow/report.tcl $(COMMON)))
 $(eval $(call stamp,cts,flow/cts_repair.tcl flow/clock_report.tcl flow/report.tcl $(COMMON)))
 $(eval $(call stamp,grt,flow/grt.tcl flow/clock_report.tcl flow/report.tcl $(COMMON)))
 $(eval $(call stamp,route,flow/route.tcl flow/clock_report.tcl flow/report.tcl flow/picture.py $(COMMON)))
@@ -105,6 +105,7 @@ signoff-early: $(BUILD)/5_place.odb
 # Global route usage against capacity in 10 um bins, to judge a placement before detailed routing.
 grt-usage: $(BUILD)/7_grt.odb
 	DATABASE=$(BUILD)/7_grt.odb OUT=$(BUILD)/reports/7_grt_usage.txt $(OPENROAD) flow/grt_usage.tcl
+	$(PYTHON_EXE) flow/usage_map.py $(BUILD)/reports/7_grt_usage.txt $(BUILD)/reports/7_grt_usage_map
 
 check-floorplan: $(BUILD)/5_place.odb
 	$(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_floorplan.log

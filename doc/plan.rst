@@ -148,7 +148,7 @@ The latency runs from the transfer of the last RE beat to ``stat_done``. The den
    * - total
      - 33,980
 
-This is 37.6 us, against the limits of 40,000 cycles and 60 us (66,355 cycles). The budget assumes that the codebook search returns the result memory with ``cb_rd_done`` before the next occasion's first result word is due. At L = 1 a pair takes 441 cycles and the occasion about 57,000 cycles, over the limit, so L = 1 is not an option.
+This is 37.6 us, against the limits of 40,000 cycles and 60 us (66,355 cycles). The budget assumes that the codebook search returns the result memory with ``cb_rd_done`` before the next occasion's first result word is due. L = 2 is the lane count that the specification plans and for which it gives the 40,000 cycles. At L = 1 a pair takes 441 cycles and the occasion about 57,000 cycles (51.5 us), within the 60 us but over the 40,000 cycles.
 
 The issue order keeps dependent butterflies at least 8 cycles apart. The tightest boundaries are the first IDFT stage boundary and the last DFT stage boundary, where the span is widest, so a lane latency of 7 cycles never stalls. ``model/check_model.py`` checks the order against the latency declared in ``rtl/bfly_lane.sv``.
 
@@ -159,7 +159,14 @@ There is one clock, ``clk``, and no crossing. Mode ``func`` times it at 904.2 ps
 
 Clock gates (``ICGx2_ASAP7_75t_L`` behind ``clock_gate``) sit on each of the 64 register-file entries, enabled by the write-port address match, and on each bank's write-data register. Their test enable is ``scan_en``.
 
-The SRAM inputs need 50 ps of hold at every corner. The plan was to feed the macro clock pins ahead of the registers that launch into them, rather than pad the 1,370 macro inputs with hold buffers. A first attempt hung each SRAM clock pin on the register tree after it was built, one buffer above the leaf of its earliest launching register. The long wire to the macro then delayed that whole subtree, and the SRAMs ended up to 288 ps late at SS (trial T1 in the run records). The tree builder's own macro tree is used instead. It clocks the SRAMs within 26 to 152 ps after their earliest launching registers at SS, so hold repair pads the SRAM inputs. ``flow/clock_report.tcl`` reports each SRAM's arrival against its launching registers at SS and FF after every stage from the tree on, and the skew at FF on the SRAM inputs stays a checked item.
+The SRAM inputs need 50 ps of hold at every corner, so the macro clock pins are fed ahead of the registers that launch into them, rather than padding the 1,370 macro inputs with hold buffers. Hanging each SRAM clock pin on the register tree one buffer above the leaf of its earliest launching register delayed that whole subtree through the long wire to the macro, and the SRAMs ended up to 288 ps late at SS (trial T1 in the run records). The tree builder's own macro tree, left to pad itself with delay buffers up to the registers' insertion, clocked them up to 195 ps after their earliest launching register (K2), and hold repair then added about 3,000 buffers at the SRAM inputs.
+
+The tree is therefore built without the tree builder's delay buffers and balanced afterwards by ``flow/clock_balance.tcl``, at SS with placement parasitics:
+
+- Every register clock net whose mean arrival is more than half a delay cell below the 99th percentile of the registers' arrivals, less 60 ps, gets a chain of BUFx4 cells ahead of its driver. Where the net also feeds other tree cells, its registers are first split off behind a BUFx8 of their own. The tree builder balances gated branches against free ones only coarsely, and the early leaves set the 164 to 251 ps of register skew of K1 and K2.
+- Each SRAM is set 100 ps ahead of its earliest launching register, within 20 ps. At FF this is about 60 ps, which covers the 50 ps of hold with the launching register's own delay. At SS it stays inside the 196 ps that the SRAM's clock to output gives its capture registers at the early derate.
+
+``flow/clock_report.tcl`` reports each SRAM's arrival against its launching registers at SS and FF after every stage from the tree on, and the skew at FF on the SRAM inputs stays a checked item.
 
 ``rst_n`` is synchronous. It is registered once at the south edge, and that register resets every control flop in the next cycle and gates the handshake and status outputs. Data-path registers have no reset.
 
@@ -196,14 +203,61 @@ The outline is a portrait rectangle of aspect 1.25:1 at 48% utilisation, countin
 
 - Banks 0 to 3 stand in a row flush with the north edge of the core and banks 4 to 7 in a row flush with the south edge, both in the west half. Each row is two back-to-back pairs (R0 and MY), so the pins face the channels between and beside the pairs. The macros block M1 to M4 only, and M5 to M7 carry the crossbar over them.
 - The band between the two rows, the core height less 2 x 84 um, holds the crossbar and the despreader, with the ingress logic at its west end against the ingress pins.
-- The denoiser cluster (file between the two lanes, twiddle ROM beside them) is placed in a region east of the crossbar.
+- The denoiser cluster (file between the two lanes, twiddle ROM beside them) is placed in a fence east of the crossbar, which takes the whole height there below the result SRAM (88.1 x 175.5 um, 36.8% with flops at scan size). Sized for 40%, it was routed at 80 to 90% of the M3 and M5 capacity in G4 while the rest of the block ran at 40 to 80%, because the file's selections and the lanes' multipliers carry more wire per cell than the logic outside.
+- The despreader is fenced at the east end of the band, between the crossbar and the denoiser fence, at 45% (52.5 x 95.3 um). Left free at the target density below, it drifted into the empty north-east of the core, 60 um from the banks, and its Walsh network missed setup by 89 ps at placement (P9).
 - The result SRAM stands against the east edge in the north, pins facing west. Smoothing sits between the denoiser and it, and the read port and status registers sit at the east edge below it.
 - ``clk`` enters at the middle of the south edge, with reset and scan beside it.
+
+Every macro has a halo of 1.08 um, and on its pin side the rows are cut back further, so that the wires can leave the pins without competing with cell pins and hold buffers. All signal pins of a macro are on one edge, on M4, and each wire turns onto a vertical layer beside that edge to reach the band. The strip is sized to hold one M5 or M7 track for each pin, at pitches of 0.048 and 0.064 um (36.5 tracks per um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Signal pins
+     - Pin-side strip
+   * - ``fakeram_256x128``
+     - 267
+     - 7.344 um
+   * - ``fakeram7_256x256``
+     - 523
+     - 14.364 um
+
+The channels beside the banks then carry these vertical wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Width
+     - Pin edges
+     - Wires
+     - M5 and M7 tracks
+     - Share
+   * - west and east of the bank columns
+     - 15.12 um
+     - 1
+     - 267
+     - 551
+     - 48%
+   * - between the bank pairs
+     - 16.2 um
+     - 2
+     - 534
+     - 590
+     - 91%
+
+The middle channel has no room for cells once both strips are cut, and its wires take M5 and M7 over the banks as well, since the macros block M1 to M4 only. The side channels keep 6.7 um of rows beside the core edge or the fence.
+
+Placement
+~~~~~~~~~
+
+The global placer's target density is the share of the free rows that the cells will take once the tree and repair have added their 15%, counted with the placer's padding of one site on each side. At freeze the free rows are 35,564 um2 and the cells 13,246 um2 (16,100 um2 padded), which gives 0.53. The placer then spreads the logic over the whole core. At the earlier 0.62 it packed the band and the fence and left two fifths of the core empty (P7, P8).
 
 Power grid
 ----------
 
-Rails are on M1 and M2, and M9 straps cover the block, joined to the rails by narrow via stacks. The M9 straps are the block's supply pins. Each macro gets M5 straps over its M4 supply pins, joined by M8 straps to M9. M8 is kept to the macros, because M8 straps over the rows run parallel to the rails and block their via stacks (PDN-0178). Signals use M2 to M7.
+Rails are on M1 and M2, and M9 straps cover the block, joined to the rails by narrow via stacks. The M9 straps are the block's supply pins. VDD and VSS straps alternate every 5.4 um (10.8 um for each net), so that every 14 um channel beside the banks holds one of each. With the pair 4.9 um apart, the VSS strap of the west channel overhung the bank halo and got no via stack, and VSS dropped 2.77% at the far end of that channel (F2). Each macro gets M5 straps over its M4 supply pins, joined by M8 straps to M9. M8 is kept to the macros, because M8 straps over the rows run parallel to the rails and block their via stacks (PDN-0178). Signals use M2 to M7.
 
 The static IR drop is held to 3% of the supply on each rail, at the workload's power with 4 mW added for each 256x128 macro and 6 mW for the 256x256 macro. The macro share alone is 38 mW.
 

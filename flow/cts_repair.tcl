@@ -11,7 +11,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 15
 join_fence
-detailed_placement
+detailed_placement -max_displacement $legal_reach
 check_placement -verbose
 check_constraints
 

@@ -16,6 +16,8 @@ import collections
 import re
 import sys
 
+from png import write_png
+
 BIN_UM = 10.0
 MARKER_CAP = 10000
 
@@ -114,20 +116,7 @@ lines += ["", "busiest bins (x, y in um: count):"]
 lines += [f"  ({c * BIN_UM:.0f}, {r * BIN_UM:.0f}): {count}" for (c, r), count in busiest]
 open(prefix + ".txt", "w").write("\n".join(lines) + "\n")
 
-# The map: 2 um a pixel drawn 4 times over, redder where more violations lie; a plain PNG writer.
-def write_png(path, pixels, w, h):
-    import struct
-    import zlib
-
-    def chunk(kind, data):
-        return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
-
-    raw = b"".join(b"\x00" + bytes(channel for x in range(w) for channel in pixels[y][x]) for y in range(h))
-    with open(path, "wb") as stream:
-        stream.write(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", struct.pack(">IIBBBBB", w, h, 8, 2, 0, 0, 0))
-                     + chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b""))
-
-
+# The map: 2 um a pixel drawn 4 times over, redder where more violations lie.
 scale, zoom = 2.0, 4
 grid = collections.Counter()
 for m in markers:

@@ -93,8 +93,60 @@ set result_width [expr {double([$result_master getWidth]) / $micron}]
 place_macro -macro_name [$result_ram getName] \
   -location [list [expr {$core_right - $result_width}] [expr {$core_top - $bank_height}]] -orientation R0
 
-# rows, with a halo round every macro
+# pin-side keep-outs
+# Every macro brings its signal pins out on M4 along one edge, and each wire turns onto M5 or M7 beside
+# it. The rows are cut back from that edge by a strip that holds one M5 or M7 track for each pin, so
+# the turns do not compete with cell pins and hold buffers. Where two pin edges face each other the
+# strips meet, and the channel between them holds no cells. Rows are cut rather than blocked, since
+# the global placer counts every placement blockage against the fence's free area too.
+set turn_tracks_per_um [expr {1 / 0.048 + 1 / 0.064}]
 set halo 1.08
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pins 0
+  set west 0
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    incr pins
+    set pin_box [$iterm getBBox]
+    if {abs([$pin_box xMin] - [$box xMin]) < abs([$pin_box xMax] - [$box xMax])} {
+      incr west
+    }
+  }
+  set width [expr {round($pins / $turn_tracks_per_um / 0.054) * 0.054}]
+  set reach [expr {round(($halo + $width) * $micron)}]
+  if {$west > $pins / 2} {
+    set cut_left [expr {[$box xMin] - $reach}]
+    set cut_right [$box xMin]
+  } else {
+    set cut_left [$box xMax]
+    set cut_right [expr {[$box xMax] + $reach}]
+  }
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMax] <= [$box yMin] || [$row_box yMin] >= [$box yMax]} continue
+    if {[$row_box xMax] <= $cut_left || [$row_box xMin] >= $cut_right} continue
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set west_sites [expr {max(0, ($cut_left - [$row_box xMin]) / $site_width)}]
+    set east_start [expr {[$row_box xMin] + (($cut_right - [$row_box xMin] + $site_width - 1) / $site_width) * $site_width}]
+    set east_sites [expr {max(0, ([$row_box xMax] - $east_start) / $site_width)}]
+    odb::dbRow_destroy $row
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_west $site [$row_box xMin] [$row_box yMin] $orient HORIZONTAL $west_sites $site_width
+    }
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_east $site $east_start [$row_box yMin] $orient HORIZONTAL $east_sites $site_width
+    }
+  }
+  puts [format "floorplan: %s keeps %.3f um beside its %d pins (%s edge) free of cells" \
+    [$inst getName] $width $pins [expr {$west > $pins / 2 ? "west" : "east"}]]
+}
+
+# rows, with a halo round every macro
 tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_L \
   -endcap_master TAPCELL_ASAP7_75t_L \
@@ -124,65 +176,84 @@ set_io_pin_constraint -pin_names [lsort -dictionary $south] -region bottom:[expr
 place_pin -pin_name clk -layer M5 -location [list $middle 0.084] -pin_size {0.024 0.168}
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.096
 
-# The denoiser cluster is fenced east of the crossbar and sized for 40% density with its flops at
-# scan flop area, which keeps the register file and lanes close together. At 60% the placer's
-# padding and congestion inflation packed the register file at 99%. At 50% the placer's one-site
-# padding and repair left the region at 74% against 62% outside it, with no room for congestion
-# inflation, and the router's first iteration left a third of its violations over the file (R3).
-set denoise_cells {}
-set denoise_area 0.0
-foreach inst [$block getInsts] {
-  if {[string match denoiser/* [$inst getName]]} {
-    lappend denoise_cells $inst
+# fences
+# Fence edges lie on row and site boundaries and move past any tap cell that they would cut, because
+# check_placement rejects a cell that straddles a region edge. Flops count at scan flop area.
+proc fenced_cells {pattern} {
+  global db block micron
+  set cells {}
+  set area 0.0
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]]} continue
+    lappend cells $inst
     set master [$inst getMaster]
     if {[regsub {^DFFHQN} [$master getName] SDFH scan_name]} {
       set master [$db findMaster $scan_name]
     }
-    set denoise_area [expr {$denoise_area + double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
   }
+  return [list $cells $area]
 }
-set region_left [expr {$row_right + $side_channel}]
-set region_right [expr {$core_right - 12}]
-set region_height [expr {min($denoise_area / 0.4 / ($region_right - $region_left), $north_y - 6 - $core_bottom)}]
-set region_bottom [expr {max($core_bottom, ($core_bottom + $core_top - $region_height) / 2)}]
-set region_bottom [expr {min($region_bottom, $north_y - 6 - $region_height)}]
 
-# Fence edges lie on row and site boundaries and move past any tap cell that they would cut, because
-# check_placement rejects a cell that straddles a region edge.
-set site [expr {round(0.054 * $micron)}]
-set row [expr {round(0.27 * $micron)}]
-set origin_x [expr {round($core_left * $micron)}]
-set origin_y [expr {round($core_bottom * $micron)}]
-set left [expr {round($region_left * $micron)}]
-set left [expr {$left - ($left - $origin_x) % $site}]
-set right [expr {round($region_right * $micron)}]
-set right [expr {$right - ($right - $origin_x) % $site}]
-set bottom [expr {round($region_bottom * $micron)}]
-set bottom [expr {$bottom - ($bottom - $origin_y) % $row}]
-set top [expr {round(($region_bottom + $region_height) * $micron)}]
-set top [expr {$top - ($top - $origin_y) % $row}]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE_WELLTAP"} continue
-  set box [$inst getBBox]
-  if {[$box yMin] >= $top || [$box yMax] <= $bottom} continue
-  if {[$box xMin] < $left && [$box xMax] > $left} {
-    set left [$box xMin]
+proc fence {name pattern region_left region_bottom region_right region_top} {
+  global block micron core_left core_bottom
+  lassign [fenced_cells $pattern] cells area
+  set site [expr {round(0.054 * $micron)}]
+  set row [expr {round(0.27 * $micron)}]
+  set origin_x [expr {round($core_left * $micron)}]
+  set origin_y [expr {round($core_bottom * $micron)}]
+  set left [expr {round($region_left * $micron)}]
+  set left [expr {$left - ($left - $origin_x) % $site}]
+  set right [expr {round($region_right * $micron)}]
+  set right [expr {$right - ($right - $origin_x) % $site}]
+  set bottom [expr {round($region_bottom * $micron)}]
+  set bottom [expr {$bottom - ($bottom - $origin_y) % $row}]
+  set top [expr {round($region_top * $micron)}]
+  set top [expr {$top - ($top - $origin_y) % $row}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_WELLTAP"} continue
+    set box [$inst getBBox]
+    if {[$box yMin] >= $top || [$box yMax] <= $bottom} continue
+    if {[$box xMin] < $left && [$box xMax] > $left} {
+      set left [$box xMin]
+    }
+    if {[$box xMin] < $right && [$box xMax] > $right} {
+      set right [$box xMax]
+    }
   }
-  if {[$box xMin] < $right && [$box xMax] > $right} {
-    set right [$box xMax]
+
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region $left $bottom $right $top
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $cells {
+    $group addInst $inst
   }
+  set width [expr {double($right - $left) / $micron}]
+  set height [expr {double($top - $bottom) / $micron}]
+  puts [format "floorplan: %s region %.1f x %.1f um from (%.2f, %.2f), %d cells, density %.1f%%" \
+    $name $width $height [expr {double($left) / $micron}] [expr {double($bottom) / $micron}] \
+    [llength $cells] [expr {100 * $area / $width / $height}]]
 }
-set region [odb::dbRegion_create $block denoise]
-$region setRegionType EXCLUSIVE
-odb::dbBox_create $region $left $bottom $right $top
-set group [odb::dbGroup_create $region denoise]
-foreach inst $denoise_cells {
-  $group addInst $inst
-}
-set region_width [expr {double($right - $left) / $micron}]
-set region_height [expr {double($top - $bottom) / $micron}]
-puts [format "floorplan: denoise region %.1f x %.1f um from (%.2f, %.2f), %d cells, density %.1f%%" \
-  $region_width $region_height [expr {double($left) / $micron}] [expr {double($bottom) / $micron}] \
-  [llength $denoise_cells] [expr {100 * $denoise_area / $region_width / $region_height}]]
+
+# The denoiser cluster is fenced east of the crossbar, which keeps the register file and lanes close
+# together, and takes the whole height there below the result memory. Sized for 40% with its flops at
+# scan flop area, it was routed at 80 to 90% of the capacity of M3 and M5 by G4 while the rest of the
+# block ran at 40 to 80%, because the file's selections and the lanes' multipliers carry more wire per
+# cell than the logic outside. At 50% the placer's padding and repair left it at 74% against 62%
+# outside it, and the router's first iteration left a third of its violations over the file (R3).
+set denoise_left [expr {$row_right + $side_channel}]
+fence denoise denoiser/* $denoise_left $core_bottom [expr {$core_right - 12}] [expr {$north_y - 6}]
+
+# The despreader is fenced at the east end of the band, between the crossbar and the denoiser, at 45%.
+# Unfenced at a target density of 0.53 it drifted into the empty north-east of the core, 60 um from
+# the banks, and its Walsh network missed setup by 89 ps at placement (P9).
+# A gap of 1.08 um keeps the two fences apart when their edges move past tap cells.
+set despread_area [lindex [fenced_cells despreader/*] 1]
+set band_low [expr {$core_bottom + $bank_height + $halo}]
+set band_high [expr {$north_y - $halo}]
+set despread_right [expr {$denoise_left - 1.08}]
+set despread_left [expr {$despread_right - $despread_area / 0.45 / ($band_high - $band_low)}]
+fence despread despreader/* $despread_left $band_low $despread_right $band_high
 
 write_db $build_dir/2_floorplan.odb

@@ -6,7 +6,13 @@ load_stage $build_dir/6_cts.odb
 # The clock goes on M4 to M7, where its wire is close to the M5 estimate that built the tree.
 # Routed down to M2, it had 262 ps of skew at SS against 164 ps estimated.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+# Capacity is taken off the lower layers, where the detailed router fails: M2 held 36,812 of R4's 60,750
+# violations (21,180 of them end-of-line keep-outs) and M3 13,538, while M6 and M7 ran at 43 and 47%
+# mean usage in G4.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
+set_global_routing_layer_adjustment M4-M5 0.25
+set_global_routing_layer_adjustment M6-M7 0.15
 pin_access
 global_route -congestion_report_file $build_dir/reports/7_grt_congestion.rpt -congestion_iterations 50 -verbose
 estimate_parasitics -global_routing
@@ -20,7 +26,7 @@ repair_design
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 10
 join_fence
-detailed_placement
+detailed_placement -max_displacement $legal_reach
 global_route -congestion_report_file $build_dir/reports/7_grt_congestion_repair.rpt -congestion_iterations 50 -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max > $build_dir/reports/7_grt_before_final_repair.rpt
@@ -35,7 +41,7 @@ repair_design
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 10
 join_fence
-detailed_placement
+detailed_placement -max_displacement $legal_reach
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/7_grt_congestion_final.rpt -verbose
 
 repair_antennas -iterations 5

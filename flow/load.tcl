@@ -85,7 +85,11 @@ proc register_latencies {side} {
   return $found
 }
 
-# Buffers that repair or the clock tree adds inside the denoiser fence join its group, or
+# Legalisation may move a cell up to 100 um across and 60 um up or down, so that buffers that the tree
+# builder or repair drop between two facing pin edges, where no rows are left, reach the band.
+set legal_reach {100 60}
+
+# Buffers that repair or the clock tree adds inside a fence join its group, or
 # legalisation would push them out of the region.
 proc join_fence {} {
   set block [ord::get_db_block]

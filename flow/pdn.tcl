@@ -12,7 +12,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.3 -pitch 10.8 -offset 2.7
+# VDD and VSS straps alternate every 5.4 um, so that each 14 um channel beside the banks holds one of
+# each. With the pair 4.9 um apart, the west channel's VSS strap overhung the bank halo and got no
+# via stack, and VSS dropped 2.77% at its far end (F2).
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 1.44
 add_pdn_connect -grid core -layers {M1 M2}
 
 # Rails join M9 through narrow via stacks, two cuts wide, so that M3 to M7 lose few tracks.

@@ -4,10 +4,36 @@ load_stage $build_dir/4_scan.odb
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M2-M7
 
+# target density
+# The target is the share of the free rows that the cells will take once the tree and repair have
+# added their 15%, counted with the placer's padding of one site a side. The placer then spreads the
+# logic over the whole core. At 0.62 it packed the band and the fence and left two fifths of the
+# core empty (P7, P8).
+set micron [[ord::get_db_block] getDbUnitsPerMicron]
+set free_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set free_area [expr {$free_area + double([$box dx]) * [$box dy] / $micron / $micron}]
+}
+set padding [expr {2 * 0.054}]
+set cell_area 0.0
+set padded_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$inst isFixed]} continue
+  set width [expr {double([$master getWidth]) / $micron}]
+  set height [expr {double([$master getHeight]) / $micron}]
+  set cell_area [expr {$cell_area + $width * $height}]
+  set padded_area [expr {$padded_area + ($width + $padding) * $height}]
+}
+set density [expr {ceil(100 * 1.15 * $padded_area / $free_area) / 100}]
+puts [format "place: free rows %.0f um2, cells %.0f um2 (%.0f um2 padded), target density %.2f" \
+  $free_area $cell_area $padded_area $density]
+
 # Timing-driven global placement is left off because its rebuffering ran for over an hour on this
 # netlist, against 12 minutes without it.
 # Congestion inflation may not raise any region above 80%, so that the register file stays routable.
-global_placement -density 0.62 -routability_driven -routability_max_density 0.8 -pad_left 1 -pad_right 1
+global_placement -density $density -routability_driven -routability_max_density 0.8 -pad_left 1 -pad_right 1
 source flow/stitch.tcl
 
 # electrical repair
@@ -15,7 +41,7 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
 join_fence
-detailed_placement
+detailed_placement -max_displacement $legal_reach
 estimate_parasitics -placement
 report_worst_slack -max > $build_dir/reports/5_place_before_repair.rpt
 
@@ -25,11 +51,11 @@ report_worst_slack -max > $build_dir/reports/5_place_before_repair.rpt
 if {![info exists ::env(PLACE_TIMING)] || $::env(PLACE_TIMING)} {
   repair_timing -setup
   join_fence
-  detailed_placement
+  detailed_placement -max_displacement $legal_reach
   estimate_parasitics -placement
   repair_timing -setup -setup_margin 20
   join_fence
-  detailed_placement
+  detailed_placement -max_displacement $legal_reach
 }
 optimize_mirroring
 check_placement -verbose

@@ -5,14 +5,11 @@ load_stage $build_dir/7_grt.odb
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# The router ends after the iteration whose number is route_iterations (0 is the first), so 0
-# gives one iteration; the stock limit is 64. The global route of this database leaves M2 so full
-# that the first iteration takes about 100 min at 8 threads and ends with 68,688 violations, and a
-# second one runs slower still, so the stage routes one iteration and the layout that it hands on is
-# not clean (an open item in the README) until the placement leaves M2 more room.
-set route_iterations 0
+# The router runs until it reports no violation or reaches its stock limit of 64 iterations, and prints
+# the count after each one (DRT-0199). One iteration of G3 or G4 took about 100 minutes at 8 threads
+# and 43 GB, so a placement whose route is not converging is sent back to placement.
 set drc_report $build_dir/reports/8_route_drc.rpt
-detailed_route -output_drc $drc_report -droute_end_iter $route_iterations -verbose 1
+detailed_route -output_drc $drc_report -verbose 1
 write_db $build_dir/8_route.odb
 
 # The number of violations that the router left, from its report; a missing report stops the stage.
@@ -24,14 +21,14 @@ proc route_violations {report} {
   return $count
 }
 set violations [route_violations $drc_report]
-puts "Route: $violations violations in the report (at most 10,000 a type) after iteration $route_iterations"
+puts "Route: $violations violations in the report (at most 10,000 a type)"
 
 # Antenna repair and routing again, until the rule holds or three rounds have passed. Each round
 # routes again, so it runs only on a clean route; on a dirty one the antenna report stands as it is.
 if {$violations == 0} {
   for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas
-    detailed_route -output_drc $drc_report -droute_end_iter $route_iterations -verbose 1
+    detailed_route -output_drc $drc_report -verbose 1
   }
 } else {
   puts "Route: antenna repair skipped, the route is not clean"

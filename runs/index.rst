@@ -286,6 +286,36 @@ Each run that decided something is listed here, with a record where there is mor
      - 60,750
      - 29,730
      - `route-3.rst`
+   * - P9
+     - ``eeccb1e`` and this commit's floorplan (P7 synthesis)
+     - placement: target density 0.53 from the free rows, pin-side strips cut from the rows, denoiser fence at full height (36.8%), M9 straps alternating
+     - -88.8
+     - -12,356
+     - +11.6
+     -
+     -
+     - 28,021
+     - `place-8.rst`
+   * - T3 to T5
+     - this commit's clock balance, K2 database
+     - clock balance trials: leaves at 60 and 40 ps, branches then leaves
+     -
+     -
+     -
+     -
+     -
+     -
+     - `tree-2.rst`
+   * - K3
+     - P9 database
+     - clock tree without the tree builder's delay buffers, leaf balance at 40 ps (6,518 cells); repair stopped, since its entry gates' enables started at -297 ps
+     - -297.2
+     - -117,948
+     - -91.7
+     -
+     -
+     - 29,274
+     - `tree-2.rst`
    * - Q1 to Q3
      - ``1b0512d`` and ``eab5af6`` configurations, P7 and G3 databases
      - partial sign-off runs (logic, gate-level bench, placement, macros, grid)
