@@ -21,7 +21,7 @@ ORFS_RESULTS := $(BUILD)/orfs/results/asap7/adrift_ce/base
 OPENROAD := openroad -exit -no_splash -threads $(THREADS)
 COMMON := flow/load.tcl constraints/adrift_ce.sdc
 
-.PHONY: synth floorplan pdn scan place tree cts grt route gds ci signoff signoff-early grt-usage check-floorplan clean-flow FORCE
+.PHONY: synth floorplan pdn scan place tree cts grt route gds views check-views ci signoff signoff-early grt-usage check-floorplan clean-flow FORCE
 
 # A stage depends on a stamp that holds the checksums of its own inputs. The stamp is rewritten
 # only when they change, so a fresh checkout over a kept build folder rebuilds nothing.
@@ -41,6 +41,7 @@ $(eval $(call stamp,tree,flow/cts.tcl flow/clock_balance.tcl flow/clock_report.t
 $(eval $(call stamp,cts,flow/cts_repair.tcl flow/clock_report.tcl flow/report.tcl $(COMMON)))
 $(eval $(call stamp,grt,flow/grt.tcl flow/clock_report.tcl flow/report.tcl $(COMMON)))
 $(eval $(call stamp,route,flow/route.tcl flow/clock_report.tcl flow/report.tcl flow/picture.py $(COMMON)))
+$(eval $(call stamp,views,flow/views.tcl flow/views_liberty.tcl constraints/func.sdc constraints/shift.sdc $(COMMON)))
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -52,6 +53,7 @@ cts: $(BUILD)/6_cts.odb
 grt: $(BUILD)/7_grt.odb
 route: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
+views: $(BUILD)/views/adrift_ce.lef
 
 $(BUILD)/1_synth.v: $(BUILD)/stamps/synth.sha
 	mkdir -p $(BUILD)/logs $(BUILD)/reports
@@ -94,9 +96,24 @@ $(BUILD)/final.gds: $(BUILD)/final.odb
 	$(ORFS) ASAP7_USE_VT='LVT SLVT' do-gds
 	cp $(ORFS_RESULTS)/6_final.gds $@
 
-# The whole sign-off: every stage to GDS in build/flow, the sign-off command and the own checks.
+# Views for chip integration, from the final database. The LEF and the two Liberty files are
+# committed in views/ too, and sign-off holds them equal to these.
+$(BUILD)/views/adrift_ce.lef: $(BUILD)/final.gds $(BUILD)/stamps/views.sha
+	mkdir -p $(BUILD)/views $(BUILD)/logs
+	VIEWS_CORNER=ss $(OPENROAD) flow/views_liberty.tcl 2>&1 | tee $(BUILD)/logs/views_ss.log
+	VIEWS_CORNER=ff $(OPENROAD) flow/views_liberty.tcl 2>&1 | tee $(BUILD)/logs/views_ff.log
+	cp $(BUILD)/final.gds $(BUILD)/views/adrift_ce.gds
+	cp $(BUILD)/final.spef $(BUILD)/views/adrift_ce.spef
+	cp constraints/func.sdc constraints/adrift_ce.sdc constraints/shift.sdc $(BUILD)/views/
+	$(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views.log
+
+check-views: $(BUILD)/views/adrift_ce.lef
+	$(PYTHON_EXE) flow/check_views.py --build $(BUILD) --threads $(THREADS) 2>&1 | tee $(BUILD)/logs/check_views.log
+
+# The whole sign-off: every stage to GDS in build/flow, the views, the sign-off command and the own checks.
 signoff:
 	$(MAKE) --no-print-directory gds BUILD=build/flow THREADS=8
+	$(MAKE) --no-print-directory views BUILD=build/flow THREADS=8
 	bash flow/signoff.sh $(SIGNOFF_ARGS)
 
 signoff-early: $(BUILD)/5_place.odb

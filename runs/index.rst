@@ -316,6 +316,16 @@ Each run that decided something is listed here, with a record where there is mor
      -
      - 29,274
      - `tree-2.rst`
+   * - W1
+     - views flow of this commit, R4 database
+     - integration views (LEF, Liberty at SS and FF, netlists, SPEF, SDC) and their check: 54 passed
+     -
+     -
+     -
+     -
+     -
+     -
+     - `views-1.rst`
    * - Q1 to Q3
      - ``1b0512d`` and ``eab5af6`` configurations, P7 and G3 databases
      - partial sign-off runs (logic, gate-level bench, placement, macros, grid)

@@ -33,3 +33,16 @@ reason = "scan flops and chains are inserted after synthesis, and scan_en is low
 [[retimed]]
 registers = ["denoiser.gen_lane*.lane.keep_q*"]
 reason = "synthesis writes the unpacked shift register keep_q[1:4] of each butterfly lane as one vector keep_q[0][0:7], so its names differ from the RTL's"
+
+# integration views, as 'make views' built them from the final database
+[[rebuilt]]
+committed = "views/adrift_ce.lef"
+built = "build/flow/views/adrift_ce.lef"
+
+[[rebuilt]]
+committed = "views/adrift_ce_ss.lib"
+built = "build/flow/views/adrift_ce_ss.lib"
+
+[[rebuilt]]
+committed = "views/adrift_ce_ff.lib"
+built = "build/flow/views/adrift_ce_ff.lib"

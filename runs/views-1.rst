@@ -1,0 +1,39 @@
+Integration views W1
+====================
+
+W1 built the integration views with ``make views`` and checked them with ``make check-views`` at two threads, from the R4 database (flow of commit ``8cd45c9``, one router iteration, with its extraction) and a GDS streamed from it. The views in ``views/`` are W1's. They are built again from the final layout, and the sign-off run's ``rebuilt`` check fails until then.
+
+``make views`` ran three times on the same database and gave byte-identical LEF, Liberty and netlist files each time, about 8 minutes a run. Each Liberty file is written in a session with only its own corner loaded, from a copy of the ``func`` constraints without ``set_driving_cell``.
+
+``make check-views`` passed 54 items and failed none (12 to 20 minutes):
+
+- The abstract is 217.728 x 270.000 um, equal to the die. Its 565 signal pins lie on the edges and layers of the floorplan (260 on the west edge and 270 on the east edge on M4, 35 on the south edge on M5), ``clk`` at x = 108.864 um, and VDD and VSS have 20 straps each on M9. M1 to M7 are obstructed over the core.
+- Both Liberty files read in OpenSTA and in Yosys (``read_liberty -lib``).
+- Each view, timed in a wrapper as the top would time it, agrees with the routed block and its extraction within the check's 2 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup at 540 input arcs
+     - Hold at 540 input arcs
+     - Clock to output, 522 arcs
+   * - SS
+     - under 0.01 ps
+     - under 0.01 ps
+     - 0.65 ps
+   * - FF
+     - under 0.01 ps
+     - under 0.01 ps
+     - 0.64 ps
+
+- FF is faster than SS on every clock-to-output arc and on the clock tree path (317.6 against 201.2 ps minimum, 555.5 against 363.9 ps maximum). Setup and hold at the inputs move the other way from SS to FF (setup rises by 22.8 to 84.3 ps, hold falls by 38.7 to 100.4 ps), because the tree shortens more than the input paths, so the check compares corners on clock to output and on the tree only.
+
+The check was seen to fail on bad inputs. With ``s_axis_tdata[0]`` moved to the east edge of the abstract it failed one item and named the pin, and with the setup of ``cb_rd_done`` in the SS file changed by 20 ps it failed one item (view -218.9 ps against the block's -238.9 ps). The sign-off command's ``rebuilt`` check, run on a copy of the configuration pointing at W1's build, passed 3 of 3, and failed 2 of 3 when pointed at the altered files.
+
+Weaknesses found:
+
+- ``write_timing_model`` writes one clock to output for each output edge, the late one, and a top takes it for hold too. On R4 the outputs can change up to 266.0 ps (SS) and 227.0 ps (FF) sooner than the views say, at ``s_axis_tready``. The check prints the gap without judging it, and the integration manual says that hold at the top's capturing registers must be checked with the block's netlist and extraction.
+- ``write_timing_model`` writes VDD and VSS as signal inputs. ``flow/views_liberty.tcl`` rewrites them as supply pins with voltage maps, as in the kit's libraries.
+- The kit's SRAMs have no layout, so the GDS holds the nine macros as empty cells.
+- The abstract's obstructions end at y = 268.787 um, the top of the layout's shapes, 1.2 um short of the die's north edge.
