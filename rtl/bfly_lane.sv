@@ -201,25 +201,33 @@ module bfly_lane #(
 
   assign write_data = write_data_q;
 
+`ifndef SYNTHESIS
+  // The lanes share the sequencer's reset, so their checks read its first-reset flag.
+  logic reset_seen;
+
+  assign reset_seen = denoise.sequencer.reset_seen;
+
   // the write address is the tag: it must leave exactly LATENCY - 1 cycles after its issue
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || !reset_seen)
     !write_valid || ($past(issue_valid, LATENCY - 1)
                      && write_addr == $past(read_addr[2 * INDEX +: 2], LATENCY - 1)));
 
-  assert property (@(posedge clk) disable iff (rst) $past(rst) || valid_q[1] == $past(issue_valid));
+  assert property (@(posedge clk) disable iff (rst || !reset_seen)
+    $past(rst) || valid_q[1] == $past(issue_valid));
 
   for (genvar stage = 2; stage <= STAGES; stage++) begin : gen_advance
-    assert property (@(posedge clk) disable iff (rst)
+    assert property (@(posedge clk) disable iff (rst || !reset_seen)
       $past(rst) || valid_q[stage] == $past(valid_q[stage - 1]));
   end
 
   // no port may read an entry while this lane still holds it
   for (genvar port = 0; port < PORTS; port++) begin : gen_hazard
     for (genvar stage = 1; stage <= STAGES; stage++) begin : gen_stage
-      assert property (@(posedge clk) disable iff (rst)
+      assert property (@(posedge clk) disable iff (rst || !reset_seen)
         !(read_valid[port] && valid_q[stage]
           && (addr_q[stage][0] == read_addr[port] || addr_q[stage][1] == read_addr[port])));
     end
   end
+`endif
 
 endmodule

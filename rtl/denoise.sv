@@ -179,6 +179,9 @@ module denoise #(
   assign unload_data = unload_q;
 
   // lanes and load on one port
-  assert property (@(posedge clk) disable iff (rst) !(load_write && |lane_write_valid));
+`ifndef SYNTHESIS
+  assert property (@(posedge clk) disable iff (rst || !sequencer.reset_seen)
+    !(load_write && |lane_write_valid));
+`endif
 
 endmodule

@@ -199,12 +199,12 @@ module despread import adrift_pkg::*; (
       // rnd_b leaves -32768 to +32768, so only +32768 saturates
       assign scaled[member][part] = stage2[member][part] >>> cdm_q;
       assign result[member][part] = scaled[member][part][16:15] == 2'b01 ? 16'h7fff : scaled[member][part][15:0];
-
-      estimate_range: assert property (@(posedge clk) disable iff (rst)
+`ifndef SYNTHESIS
+      estimate_range: assert property (@(posedge clk) disable iff (rst || !adrift_ce.denoiser.sequencer.reset_seen)
         !(pipe_q[5] || pipe_q[6]) || scaled[member][part][19:16] == {4{scaled[member][part][16]}});
+`endif
     end
   end
-
   // mid_q and dout_q follow din_q, which only moves for a tile
   always_ff @(posedge clk) begin
     mid_q <= stage1;

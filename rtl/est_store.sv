@@ -242,12 +242,12 @@ module est_store (
     end
 
     assign captured[bank] = capture_q;
-
     logic [3:0] requests;
-
     assign requests = {ingress, tile_rd, tile_write, load_read};
-
-    bank_single_access: assert property (@(posedge clk) disable iff (rst) (requests & (requests - 4'd1)) == 4'd0);
+`ifndef SYNTHESIS
+    bank_single_access: assert property (@(posedge clk) disable iff (rst || !adrift_ce.denoiser.sequencer.reset_seen)
+      (requests & (requests - 4'd1)) == 4'd0);
+`endif
   end
 
   // read lanes carry antennas 0 and 1 or 2 and 3, the loader then keeps one of them
@@ -270,14 +270,14 @@ module est_store (
 
   assign tile_rd_data = member_lanes;
   assign load_valid = load_pipe_q[3];
-
   for (genvar sample = 0; sample < 4; sample++) begin : gen_load
     assign load_data[32 * sample +: 32] = !load_mask_q[3][sample] ? 32'd0
                                           : load_antenna_q[3][0] ? member_lanes[sample][63:32] : member_lanes[sample][31:0];
   end
-
-  staging_apart: assert property (@(posedge clk) disable iff (rst) !(tile_wr_lo && (wr_valid || tile_wr_hi)));
-
+`ifndef SYNTHESIS
+  staging_apart: assert property (@(posedge clk) disable iff (rst || !adrift_ce.denoiser.sequencer.reset_seen)
+    !(tile_wr_lo && (wr_valid || tile_wr_hi)));
+`endif
 endmodule
 
 // one output lane of the read crossbar, lane i taking bank (i + rotation) mod 8

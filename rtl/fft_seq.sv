@@ -301,7 +301,7 @@ module fft_seq #(
   // loader protocol
 `ifndef SYNTHESIS
   // The checks wait for the first edge that samples rst high, since registers can start random.
-  // The register file's checks read this flag as well.
+  // The other blocks' checks read this flag as well.
   bit reset_seen;
 
   initial reset_seen = 1'b0;

@@ -233,6 +233,11 @@ module ingress import adrift_pkg::*; (
   // a rejected configuration and a framing error are never taken in one cycle
   assign error_event = (config_take && !config_ok) || (re_take && (occ_end != head_last));
 
-  skid_room: assert property (@(posedge clk) disable iff (rst) !(push && !pop && valid1_q));
+`ifndef SYNTHESIS
+  // Every block takes the top's one reset register, so the checks wait for the sequencer's
+  // first-reset flag.
+  skid_room: assert property (@(posedge clk) disable iff (rst || !adrift_ce.denoiser.sequencer.reset_seen)
+    !(push && !pop && valid1_q));
+`endif
 
 endmodule

@@ -327,7 +327,7 @@ module smooth import adrift_pkg::*; (
 
   assign unload_ready = ready_q;
 
-  pair_room: assert property (@(posedge clk) disable iff (rst) !(unload_valid && unload_first && pair_busy_q));
+  // write port
   assign wr_valid = emit_q;
   assign wr_addr = {pair_q, half_q};
   assign wr_last = occ_last_q && half_q;
@@ -335,5 +335,13 @@ module smooth import adrift_pkg::*; (
   for (genvar index = 0; index < 8; index++) begin : gen_word
     assign wr_data[32 * index +: 32] = {1'b0, half_q, 3'(index)} < subbands_q ? subband_q[{half_q, 3'(index)}] : 32'd0;
   end
+
+`ifndef SYNTHESIS
+  // The check stands here so that no line of the logic above moves, since the netlist keeps
+  // source lines. Every block takes the top's one reset register, so it waits for the
+  // sequencer's first-reset flag.
+  pair_room: assert property (@(posedge clk) disable iff (rst || !adrift_ce.denoiser.sequencer.reset_seen)
+    !(unload_valid && unload_first && pair_busy_q));
+`endif
 
 endmodule

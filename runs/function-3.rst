@@ -1,7 +1,7 @@
 Function run B3
 ===============
 
-B3 checks the RTL of ``5a00112`` with the assertions of the register file and the FFT sequencer made to wait for the first reset, and proves the surviving control mutant of B1 and B2 unobservable at the ports of smoothing. It ran on the tree of commit ``05a60b8`` with the changes below, on two threads.
+B3 checks the RTL of ``5a00112`` with its assertions made to wait for the first reset, first those of the register file and the FFT sequencer and then those of the six other modules that have any, and proves the surviving control mutant of B1 and B2 unobservable at the ports of smoothing. The first part ran on the tree of commit ``05a60b8`` with the changes below, the second on a later tree whose RTL, bench and test data differ from it only by these changes, both on two threads.
 
 Assertions after reset
 ----------------------
@@ -10,69 +10,103 @@ When registers start random, the reset register ``rst_q`` starts random too, so 
 
 Both checks now stand in an ``ifndef SYNTHESIS`` region. ``fft_seq`` keeps a simulation-only bit ``reset_seen``, cleared by an initial block and set by the first edge that samples ``rst`` high, and its two checks are disabled while ``rst`` is high or ``reset_seen`` is low. ``regfile`` has no reset port, so its check reads the same two signals of the enclosing denoiser by upward reference (``denoise.rst`` and ``denoise.sequencer.reset_seen``). The file's check is thus also off during later resets, in which the lanes' and the sequencer's own resets hold its write enables low. The checked expressions are unchanged.
 
+Six more modules
+~~~~~~~~~~~~~~~~
+
+The checks of ``bfly_lane``, ``denoise``, ``despread``, ``est_store``, ``ingress`` and ``smooth`` were disabled by ``rst`` alone and fired at the first edges for the same reason. They now read the sequencer's flag too. Every block takes ``rst_q``, the top's only reset register, as its ``rst``, so a flag of its own would rise at the same edge as the sequencer's.
+
+- ``bfly_lane`` reads ``denoise.sequencer.reset_seen`` by upward reference, as ``regfile`` does, under the local name ``reset_seen``.
+- ``denoise`` reads ``sequencer.reset_seen`` of its own sequencer.
+- ``despread``, ``est_store``, ``ingress`` and ``smooth`` read ``adrift_ce.denoiser.sequencer.reset_seen``.
+
+Each check is disabled while its ``rst`` is high or the flag is low. The checked expressions are unchanged.
+
+Flags of their own in the four blocks at the top level were tried first and changed the netlist (see below). Yosys writes the source line of each cell into its ``src`` attribute, and ``1_synth.v`` keeps these, so a region must not move any line of logic. The checks of ``despread`` and those of the banks of ``est_store`` sit inside generate loops with logic below them, and ``est_store.sv`` holds the two crossbar lane modules after ``est_store``, so neither block has room for a flag above its checks. Reading the sequencer's flag takes no new line. The regions of ``bfly_lane``, ``denoise`` and ``ingress`` sit below the last line of logic of their modules. In ``despread`` and ``est_store``, blank lines near the checks gave way to the ``ifndef`` and ``endif`` lines and to the second line of each check. The check of ``smooth`` moved below the module's last line of logic, and its old line now holds the label ``// write port``.
+
+Without ``SYNTHESIS``, the four blocks at the top level therefore elaborate only inside ``adrift_ce``. No bench takes one of them alone. The unit bench ``tests/unit/denoise_tb.sv`` takes the denoiser, inside which ``bfly_lane`` and ``denoise`` find the flag.
+
 Netlist
 ~~~~~~~
 
-The flow reads the RTL with ``read_slang -D SYNTHESIS --ignore-assertions``, so the region is left out by construction. To confirm it, ``make synth THREADS=2`` was run on a clean worktree of ``05a60b8`` and on the changed tree.
+The flow reads the RTL with ``read_slang -D SYNTHESIS --ignore-assertions``, so the regions are left out by construction, as long as they move no line of logic. To confirm it, ``make synth THREADS=2`` was run on a clean worktree of ``05a60b8``, on the tree with the two modules changed and on the tree with all eight changed, each with ``BUILD`` set to a folder of its own.
 
 .. list-table::
    :header-rows: 1
 
    * - ``1_synth.v``
      - Before
-     - After
+     - Two modules
+     - Eight modules
    * - size
+     - 13,309,336 bytes
      - 13,309,336 bytes
      - 13,309,336 bytes
    * - SHA-256
      - ``e4cf8a13a211241c714b5cd9d6c0f43c3e08ddc656e5d83358089a0ad32c5c58``
      - the same
+     - the same
    * - cells
      - 97,903
      - 97,903
+     - 97,903
 
-The two netlists are identical byte for byte.
+The three netlists are identical byte for byte. The first try at the six modules, with flags of their own in the four blocks at the top level, gave a netlist of the same size with SHA-256 ``816f25f3a25746169907c730a96d3051dd87eb5aa283456860877d4514842c12``. The differences looked at were all line numbers in ``src`` attributes that name ``despread.sv``, ``est_store.sv`` and ``smooth.sv``, for example:
+
+::
+
+   before:  (* src = "rtl/despread.sv:228.35-228.55|/usr/local/bin/../share/yosys/techmap.v:287.21-287.22" *)
+   try:     (* src = "rtl/despread.sv:225.35-225.55|/usr/local/bin/../share/yosys/techmap.v:287.21-287.22" *)
 
 Random starts
 ~~~~~~~~~~~~~
 
-The bench program that the sign-off command built for ``--only design,bench`` was run again with ``+verilator+rand+reset+2`` and ``+verilator+error+limit+1000``, so that a run goes on past a failed assertion and prints every one. Seeds 1 to 20 of ``test=workload`` and ``test=reset`` and seeds 1 to 5 of the other nine runs make 85 runs, each made on the build of ``05a60b8`` and on that of B3. A seed gives the same start in both builds.
+The bench program that the sign-off command built for ``--only design,bench`` was run again with ``+verilator+rand+reset+2`` and ``+verilator+error+limit+1000``, so that a run goes on past a failed assertion and prints every one. Seeds 1 to 20 of ``test=workload`` and ``test=reset`` and seeds 1 to 5 of the other nine runs make 85 runs, each made on the build of ``05a60b8``, on that of the first part and on that of the whole of B3. Verilator draws the start of each register from the seed and the register's name, so a seed gives the same start in every build.
 
 .. list-table::
    :header-rows: 1
 
    * - Failed assertions in
-     - Runs before
-     - Runs after
+     - ``05a60b8``
+     - Two modules
+     - Eight modules
    * - ``fft_seq.sv``
      - 13
+     - 0
      - 0
    * - ``regfile.sv``
      - 4
      - 0
+     - 0
    * - ``bfly_lane.sv``
      - 49
      - 49
+     - 0
    * - ``denoise.sv``
      - 32
      - 32
+     - 0
    * - ``est_store.sv``
      - 23
      - 23
+     - 0
    * - ``despread.sv``
      - 15
      - 15
+     - 0
    * - ``smooth.sv``
      - 11
      - 11
+     - 0
    * - ``ingress.sv``
      - 4
      - 4
+     - 0
    * - no file
      - 36
      - 36
+     - 85
 
-Every failure falls on the first or second clock edge. All 170 runs end in ``BENCH PASS``, since the bench does not read assertion messages, but the sign-off command would fail each run that printed one. The runs in which the two changed checks fired also show failures in other modules, so B3 makes no further run clean. The checks of the six other modules are disabled by ``rst`` alone and need the same condition. They were not changed in B3.
+Every failure falls on the first or second clock edge. All 255 runs end in ``BENCH PASS``, since the bench does not read assertion messages, but the sign-off command would fail each run that printed one. With two modules changed no run became clean, because the runs in which their checks fired also show failures in other modules. With all eight changed, none of the 85 runs prints a failed assertion.
 
 Icarus Verilog 13 rejects concurrent assertions (``sorry: concurrent_assertion_item not supported``), so no four-state run of the RTL assertions was made.
 
@@ -88,6 +122,37 @@ In a scratch copy of the bench, signals were forced for one cycle long after res
    [4520000] %Error: fft_seq.sv:314: Assertion failed in adrift_ce_tb.dut.denoiser.sequencer: 'assert' failed.
 
 The faults were write enables 0 and 1 of the file with both addresses at 0 and ``load_valid`` high, both at cycle 2,000, and ``pair_start`` high at cycle 5,000 while the sequencer was busy. The first two, forced at cycle 3 inside the initial reset, gave no failure. The scratch copy is not committed.
+
+The same was done for the six other modules on the final RTL, one fault to a run, each at cycle 2,000:
+
+::
+
+   [1808000] %Error: ingress.sv:239: Assertion failed in adrift_ce_tb.dut.port_in.skid_room: 'assert' failed.
+   [1808000] %Error: est_store.sv:278: Assertion failed in adrift_ce_tb.dut.store.staging_apart: 'assert' failed.
+   [1808000] %Error: despread.sv:203: Assertion failed in adrift_ce_tb.dut.despreader.gen_part[0].gen_member[0].estimate_range: 'assert' failed.
+   [1808000] %Error: bfly_lane.sv:219: Assertion failed in adrift_ce_tb.dut.denoiser.gen_lane[0].lane.gen_advance[2]: 'assert' failed.
+   [1808000] %Error: denoise.sv:183: Assertion failed in adrift_ce_tb.dut.denoiser: 'assert' failed.
+   [1808000] %Error: smooth.sv:343: Assertion failed in adrift_ce_tb.dut.smoothing.pair_room: 'assert' failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Forced
+   * - ``ingress``
+     - ``push`` high, ``pop`` low and ``valid1_q`` high
+   * - ``est_store``
+     - ``tile_wr_lo`` and ``tile_wr_hi`` high
+   * - ``despread``
+     - ``pipe_q[5]`` high, ``cdm_q`` at FD2 and every element of ``mid_q`` at its largest value
+   * - ``bfly_lane``
+     - ``valid_q[2]`` of lane 0 low while the lane was full
+   * - ``denoise``
+     - ``load_write`` and every ``lane_write_valid`` high
+   * - ``smooth``
+     - ``pair_busy_q``, ``unload_valid`` and ``unload_first`` high
+
+Forced at cycle 3 instead, none of the six faults gave a failure, and each of those runs ended in ``BENCH PASS``. Two earlier faults on the lane gave none either and are not counted: the lane's output ``write_valid`` forced high did not reach its check, and ``valid_q[2]`` forced high matched its value, since the lane was full at that cycle. The bank check of ``est_store`` was not forced.
 
 Surviving mutant
 ----------------
@@ -149,6 +214,8 @@ The proof is repeated with a folder for its files:
    pass self-test: with unloads right after reset the ports differ: FAIL band_valid_reset.sv:95.5-95.64, step 25 (364 s)
    1007 s, files in /var/cache/adrift_ce/verif/b3f
 
+After the second part, which moved the check of ``smooth`` and gave its old line a label, the proof was run again without the self-test. All four tasks pass, the sequencer in 4 s, pairs in 9 s, smoothing in 622 s and reach in 6 s.
+
 Sign-off runs
 -------------
 
@@ -156,38 +223,46 @@ Sign-off runs
    :header-rows: 1
 
    * - Check
-     - B3
+     - Two modules
+     - Eight modules
    * - design
+     - 14 of 14 items passed
      - 14 of 14 items passed
    * - bench
      - 14 of 14 items passed, all eleven runs end in ``BENCH PASS``
+     - the same
    * - coverage
      - 796 of 796 lines and 412 of 412 branches
+     - the same
    * - mutants
      - 30 of 30 of the general set and 19 of 20 of the control set caught
+     - the same
+
+On the final RTL:
 
 ::
 
    signoff run signoff/adrift_ce.toml --only design,bench -j 2
 
-   PASS  design       14 of 14 items passed, 64 s
-   PASS  bench        14 of 14 items passed, 156 s
+   PASS  design       14 of 14 items passed, 58 s
+   PASS  bench        14 of 14 items passed, 144 s
    figures: bench_occasion_cycles=30753
    SIGNOFF PARTIAL adrift_ce (not signed off): 2 passed; not run: lock, coverage, mutants, ...
 
    signoff run signoff/adrift_ce.toml --only coverage,mutants -j 2
 
-   PASS  coverage     3 of 3 items passed, 216 s
+   PASS  coverage     3 of 3 items passed, 199 s
            note: 6 points in constant functions, or in code that constants switch off, are not counted
-   PASS  mutants      2 of 2 items passed, 741 s
+   PASS  mutants      2 of 2 items passed, 659 s
            note: survivor 100 (control): rtl/smooth.sv:194: bit 0 of a constant inverted in 'if (rst) begin', in the logic of smoothing.band_valid_q
    SIGNOFF PARTIAL adrift_ce (not signed off): 2 passed; not run: lock, design, bench, ...
 
-The design check accepts the ``ifndef SYNTHESIS`` regions, since each holds assertions. The occasion latency stays at 30,753 cycles, and no mutant was drawn from ``reset_seen``.
+The runs of the first part gave the same verdicts and notes in 64, 156, 216 and 741 s. The design check accepts the ``ifndef SYNTHESIS`` regions, since each holds assertions. The occasion latency stays at 30,753 cycles. Both mutants runs drew the same 50 mutants with the same verdicts, none of them from the regions.
 
 Open
 ----
 
-- The assertions of ``bfly_lane``, ``denoise``, ``despread``, ``est_store``, ``ingress`` and ``smooth`` still fail at the first clock edges from a random start.
+- The comment in ``fft_seq`` names only the register file as a reader of ``reset_seen``, which every check of the macro now reads.
+- The bank check of ``est_store`` was not shown to fire on a fault.
 - The RTL assertions have no four-state run.
 - The settings and ports steps of the mutant proof rest on reading the RTL.
