@@ -316,6 +316,46 @@ Each run that decided something is listed here, with a record where there is mor
      -
      - 29,274
      - `tree-2.rst`
+   * - P10
+     - ``ab13c15`` (P7 synthesis)
+     - placement: P9 with the despreader fenced at the band's east end (45%)
+     - -17.0
+     - -28
+     - +11.9
+     -
+     -
+     - 28,236
+     - `place-8.rst`
+   * - K4
+     - ``ab13c15`` (P10 database)
+     - clock tree with the SRAM-only delay buffers removed, 155 cells ahead of branches, no leaf delayed; figures before repair
+     - -228.5
+     - -34,228
+     - -70.0
+     -
+     -
+     - 28,782
+     - `tree-2.rst`
+   * - K4 repair
+     - ``ab13c15`` (K4 database)
+     - repair after the tree at SS and FF: 10,177 hold buffers
+     - -26.7
+     - -191
+     - +9.6
+     -
+     -
+     - 29,566
+     - `tree-2.rst`
+   * - B3
+     - ``9c080a3`` and ``aba41e8``
+     - function: design, bench, coverage and mutants, assertions after reset, formal proof of the surviving mutant
+     -
+     -
+     -
+     -
+     -
+     -
+     - `function-3.rst`
    * - W1
      - views flow of this commit, R4 database
      - integration views (LEF, Liberty at SS and FF, netlists, SPEF, SDC) and their check: 54 passed

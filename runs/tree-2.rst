@@ -1,5 +1,5 @@
-Clock balance trials T3 to T5 and tree K3
-=========================================
+Clock balance trials T3 to T5 and trees K3 and K4
+=================================================
 
 K1 and K2 left 164 and 251 ps of register skew at SS, and hold repair then added about 16,000 buffers. The registers' arrivals in K2 ran from 345 to 596 ps at SS, and the early ones sat on the branches of clock gates. The tree builder balances gated branches against free ones only coarsely, and it pads the SRAMs' own branches with delay buffers up to the registers' insertion, which clocked bank 0 195 ps after its earliest launching register.
 
@@ -51,3 +51,49 @@ The skew counts the early arrival at the earliest register against the late arri
 Tree K3 (P9 placement) removed every delay buffer of the tree builder, 82 of them, and ran the leaf rounds of T4. The registers then spread from 334 to 590 ps at SS before balancing, which took 6,518 cells, and the skew came out at 152.2 ps at SS and 130.5 ps at FF. Timing repair after it started from -297 ps on the enables of the register file's entry gates. Those gates stayed early while the registers that launch their enables were delayed. K3's SRAMs, with no delay buffers, came 11 to 72 ps ahead of their earliest launching register at SS, but banks 1 and 2 were still 11 and 21 ps after at FF.
 
 The flow therefore removes only the delay buffers that lead to SRAM clock pins only (20 of 97 in K2), delays whole branches as in T5, so that a clock gate moves with its registers, and keeps the leaf rounds at 60 ps for what is left. Each SRAM is then set 100 ps ahead of its earliest launching register at SS, within 20 ps. T5 did not remove the SRAM delay buffers, and its SRAMs came 54 ps after to 22 ps ahead of their earliest launching register. Setup after T5 was -172 ps before repair, against -142 ps after K2, and has not been traced.
+
+Tree K4 (P10 placement, commit ``ab13c15``) is the first built this way. It removed 29 delay buffers that led to SRAMs only, put 155 cells ahead of branches, and found no leaf left early:
+
+::
+
+   tree: 29 delay buffers lead to SRAM clock pins only
+   clock balance: 155 cells ahead of branches, up to 574.6 ps at SS
+   clock balance: round 0, registers 499.9 to 609.1 ps at SS, 99th percentile 573.3 ps
+   clock balance: 0 leaves delayed, 0 of them split from other tree cells
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (before repair)
+     - K2
+     - K4
+   * - register insertion at SS, min / mean / max
+     - 345 / 512 / 596 ps
+     - 439 / 553 / 609 ps
+   * - register skew at SS, FF
+     - 251.2, 152.5 ps
+     - 170.0, 112.4 ps
+   * - SRAM after its earliest launching register, SS
+     - 46 to 195 ps
+     - -27 to 79 ps
+   * - SRAM after its earliest launching register, FF
+     - 26 to 130 ps
+     - -10 to 89 ps
+   * - setup WNS, TNS
+     - -142.0 ps, -17.8 ns
+     - -228.5 ps, -34.2 ns
+   * - hold WNS, endpoints
+     - -119.2 ps, 2,024
+     - -70.0 ps, 1,824
+
+K4 falls short of T5 in two ways. A few registers stay past the 99th percentile (609 against 573 ps), which the balance only delays up to and never brings forward. And the branches that also lead to banks 1 and 2 were delayed with their registers, so those two banks came 57 and 79 ps after their earliest launching register at SS, against 100 ps ahead as planned. The next tree speeds up the late leaves and keeps branches that lead to an SRAM out of the branch delay.
+
+Repair after K4 (``flow/cts_repair.tcl``, SS and FF loaded) closed setup to -26.7 ps on 16 endpoints (TNS -191 ps), inside one butterfly lane, and hold to +9.6 ps. It inserted 10,177 hold buffers, against 16,169 after K2, and left 116,100 cells against 119,905. ``rf_read`` has 36.8 ps. The worst path before repair ended at the enable of a register-file entry gate, whose clock pin stands 170 ps before the lane registers that launch the enable (379.4 against 549.7 ps at SS), because the gate's own branch to its 32 flops lies between them:
+
+::
+
+   Endpoint: denoiser/file/gen_entry[25].gate/icg
+             (rising clock gating-check end-point clocked by clk)
+                         549.7  549.7   clock network delay (propagated)
+                         379.4 1283.6   clock network delay (propagated)
+                               -228.5   slack (VIOLATED)

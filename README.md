@@ -4,49 +4,50 @@ Adrift-CE is the CSI-RS channel estimator of an NR handset modem, implemented as
 
 <img src="runs/route.png" width="320" alt="layout after one router iteration and fill (R3): eight estimate banks in two columns on the west, result SRAM in the north-east, denoiser between them">
 
-The design is **not signed off**. The RTL and the outline are frozen at commit `5a00112`. The frozen design has been placed (P7), given a clock tree with repair at SS and FF (K1), globally routed with repair (G3, setup -7.3 ps on five endpoints, hold met, no overflow) and detailed-routed for one router iteration (R3), which leaves 68,688 violations. From that layout a GDS was streamed, and the whole sign-off run of both modes F2 reached its verdict: `SIGNOFF FAIL adrift_ce (not signed off): 22 passed; failed: record; open: routing, drc, lvs, slack, clocks, electrical`. The function, logic, grid, power, IR and constraint checks pass; `record` failed only on a pending row that the run itself made stale, since removed. The violations, the setup misses and the slew misses gather in the denoiser's register file, which the placement packed too tightly for its wiring. Every miss is listed in `signoff/pending`. A second placement (P8, commit `8cd45c9`) gives the denoiser more room and orders the scan chains by clock gate; its tree (K2) came out with more skew, and its global route and one router iteration on it (R4) are described below.
+The design is **not signed off**. The RTL and the outline are frozen at commit `5a00112`. The whole sign-off run F2 of both modes read the R3 layout (one router iteration on the P7 placement): `SIGNOFF FAIL adrift_ce (not signed off): 22 passed; failed: record; open: routing, drc, lvs, slack, clocks, electrical`, with every miss listed in `signoff/pending`. Those misses gather where the router did not finish, which traced back to a placement that packed the band and the denoiser and left two fifths of the core empty, and to a clock tree with 164 to 289 ps of skew at SS, for which hold repair added 16,000 buffers. The flow has since been reworked at those causes (commit `ab13c15`): a placement density derived from the free rows, strips beside the SRAM pin edges cut from the rows, the denoiser fence at full height and a despreader fence in the band, M9 straps that give every bank channel both supplies, a clock balance after the tree, global-route layer adjustments from the router's violations by layer, and a route stage that runs the router to the end. P10 is that flow's placement, K4 its tree; its global route and a detailed route to the end have not run yet, so no layout of the current flow exists and F2's sign-off figures stand.
 
 ## Targets and results
 
-Run names refer to the table in [runs/index.rst](runs/index.rst). P7 and K1 ran the flow of commit `c3506e8`, G3 that of `eab5af6`, R3, F1 and F2 that of `6f221b4` (which rebuilt synthesis, placement and the tree with the same figures as P7 and K1), and P8, K2, G4 and R4 that of `8cd45c9` from P7's synthesis, with the grid of the commit before it; all on the frozen RTL. The flow as committed (fence at 40%, scan order by clock net, and the macro grid's four rows of cuts together) has not been run to the end yet, so the targets below give the sign-off figures of F2 on the R3 layout; the function figures come from B2, which ran `signoff --only design,bench` and then `--only coverage,mutants` on `5a00112`.
+Run names refer to the table in [runs/index.rst](runs/index.rst). P7 and K1 ran the flow of commit `c3506e8`, G3 that of `eab5af6`, R3, F1 and F2 that of `6f221b4`, P8, K2, G4 and R4 that of `8cd45c9`, and P9, K3, P10 and K4 that of `ab13c15` (P9 and K3 with its first forms of the fences and the balance, described in their records); all on the frozen RTL and P7's synthesis. The sign-off figures are F2's on the R3 layout, the function figures B2's (`signoff --only design,bench`, then `--only coverage,mutants` on `5a00112`) and B3's (the same on `aba41e8`, whose RTL differs only in assertion code, which now waits for the first reset; 85 random-start runs of the bench are clean).
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| clock, setup at SS, 5% OCV, 27 ps uncertainty | 904.2 ps, WNS >= 0 | +5.9 ps at placement (ideal clocks); -6.1 ps after the tree; -7.3 ps, five endpoints, at global route; -108.1 ps, 240 endpoints, TNS -7.171 ns on the one-iteration route | P7, K1, G3, F2 | not met |
-| setup at placement | WNS no worse than -45 ps | +5.9 ps | P7 | met |
-| register file read (`rf_read`) | one cycle | +24.8 ps after the tree, +5.3 ps at global route, -71.3 ps on the one-iteration route | K1, G3, R3 | not met |
-| hold at SS and FF | met | +3.8 ps after hold repair (16,704 hold buffers); +0.9 ps at global route; -4.7 ps, 3 endpoints at SS and 6 at FF, on the one-iteration route | K1, G3, F2 | not met |
-| clock skew at the registers | as small as the tree gives | 174.3 ps at SS, 104.2 ps at FF at global route; 185.3 ps at SS, 112.3 ps at FF, insertion 328 to 513 ps at SS, on the one-iteration route; port register skew 50.2 ps against sign-off's 45.2 ps, clock slew 65.3 ps against 60 ps at TT on 25 pins | G3, R3, F2 | recorded; sign-off's clock items not met |
-| SRAM clock against its launching registers | SRAM ahead (plan) | SRAMs 75 to 139 ps after their earliest launching register at SS, 47 to 97 ps at FF; padded by hold repair | G3 | not met as planned, see `runs/tree-1.rst` |
+| clock, setup at SS, 5% OCV, 27 ps uncertainty | 904.2 ps, WNS >= 0 | -108.1 ps, 240 endpoints, TNS -7.171 ns on the one-iteration route (F2); current flow: -17.0 ps, 5 endpoints, at placement (P10), -26.7 ps, 16 endpoints, after the tree and repair (K4) | F2, P10, K4 | not met |
+| setup at placement | WNS no worse than -45 ps | +5.9 ps (P7), -17.0 ps (P10, current flow) | P7, P10 | met |
+| register file read (`rf_read`) | one cycle | -71.3 ps on the one-iteration route (R3); current flow: +34.1 ps at placement, +36.8 ps after the tree and repair | R3, P10, K4 | not met |
+| hold at SS and FF | met | -4.7 ps, 3 endpoints at SS and 6 at FF, on the one-iteration route (F2); current flow: +9.6 ps after repair with 10,177 hold buffers, against 16,169 after K2 | F2, K4 | not met |
+| clock skew at the registers | about a tenth of the period | 185.3 ps at SS, 112.3 ps at FF on the one-iteration route (R3); port register skew 50.2 ps against sign-off's 45.2 ps, clock slew 65.3 ps against 60 ps at TT on 25 pins (F2); clock balance on K2's tree: 251.2 to 133.2 ps at SS, 152.5 to 80.6 ps at FF with 261 cells (T5); current flow: 170.0 ps at SS, 112.4 ps at FF (K4) | R3, F2, T5, K4 | not met |
+| SRAM clock against its launching registers | SRAM ahead (plan) | 75 to 139 ps after at SS (G3); current flow: from 27 ps ahead to 79 ps after at SS, 10 ps ahead to 89 ps after at FF, banks 1 and 2 the latest (K4) | G3, K4 | not met as planned |
 | lane latency | at most 7 cycles | 6 cycles (`rtl/bfly_lane.sv`, checked by an assertion in every bench run) | B2 | met |
 | read latency | at most 4 cycles | 3 cycles, checked on every read in every bench run | B2 | met |
 | occasion latency, 32 ports, four antennas | 40,000 cycles and 60 us | 30,753 cycles, 27.8 us | B2 | met |
 | coverage | 90% of lines and branches | 100% and 100% | B2 | met |
-| mutants | at their bars | 100% of the general set, 95% of the control set | B2 | met |
-| utilisation and outline | 48% in a 1.25:1 rectangle | 48.1% of a 213.408 x 265.680 um core (1.245:1) at the floorplan, 49.1% after placement, 52.2% after hold repair, 52.7% at global route and on the routed layout | P7, K1, G3, F2 | met at the floorplan |
-| SLVT share | at most 28% of cells | 3.1% after placement, 3.2% after the tree, 3.7% at global route | P7, K1, G3 | met |
-| cells | about 52,000 (estimate) | 97,903 synthesized, 99,921 placed, 119,627 after the tree, 121,362 at global route | P7, K1, G3 | plan corrected |
+| mutants | at their bars | 100% of the general set, 95% of the control set; the survivor (reset value of `band_valid_q`) proved unobservable at smoothing's ports by `tests/formal/band_valid_reset.py` | B2, B3 | met |
+| utilisation and outline | 48% in a 1.25:1 rectangle | 48.1% of a 213.408 x 265.680 um core (1.245:1) at the floorplan, 52.7% on the routed layout (F2); 50.1% after placement in the current flow (P10) | F2, P10 | met at the floorplan |
+| SLVT share | at most 28% of cells | 3.7% at global route (G3); 6.4% after placement in the current flow (P10) | G3, P10 | met |
+| cells | about 52,000 (estimate) | 97,903 synthesized, 121,362 at global route (G3); current flow: 102,518 placed, 116,100 after the tree and repair | G3, P10, K4 | plan corrected |
 | scan | 16 chains, every flop | 16 chains of 703 or 704 flops, 11,252 flops, flushed in simulation after the tree, after global route and on the routed netlist (17 passed, 0 failed) | V2, V3, F2 | met |
 | no control output unknown after reset | four-state simulation | 22 passed, 0 failed on the netlists after the tree, after global route and on the routed netlist | V2, V3, F2 | met |
 | global route | no overflow | 0 overflow, 32.1% of the tracks | G3 | met |
 | routing layers | signals M1 to M7 | signals on M2 to M7, clock on M4 to M7 in global route | G3 | met in global route |
-| static IR drop | 3% per rail | VDD 1.62% (11.3 mV), VSS 2.77% (19.4 mV, beside estimate bank 0) at 94.2 mW, supplies fed over their M9 pins | F2 | met, VSS with 0.23 points to spare |
+| static IR drop | 3% per rail | VDD 1.62% (11.3 mV), VSS 2.77% (19.4 mV, beside estimate bank 0) at 94.2 mW (TT), supplies fed over their M9 pins; the current flow's straps, which give every bank channel both supplies, are not yet measured | F2 | met, VSS with 0.23 points to spare |
 | DRC, LVS, antennas | clean | router: 68,688 violations after its first iteration; sign-off routing check: 55,631 markers in 40 rule items and 10,156 shorts, no open net; deck: 23 rules, 1,730 markers in 119 of 594 windows; LVS: 2,849 shorts; antennas: the kit has no rules for sign-off, 0 at global route | R3, F2 | not met |
 
 The cell count of the plan (52,000) was an estimate and is corrected by synthesis to about 98,000, with about 13,200 um2 of standard-cell area. The locked ceiling for the synthesized netlist is 156,000 cells. L stays at 2, as the specification plans it and gives the occasion latency for it. At L = 1 an occasion takes about 57,000 cycles (51.5 us), within the 60 us but over the 40,000 cycles that the specification's latency goal states for L = 2, so the size estimate is corrected instead.
 
 ## What is closed and what is open
 
-Closed: the interface specification, the reference model and its checks, the RTL of every unit at full size, frozen at `5a00112` with the outline, the testbench (eleven runs, all passing), coverage and mutants at their bars, the constraints of both modes, placement that meets setup, the project's scan shift and four-state reset simulations, a flow through placement that CI runs on every landing, and, on the routed netlist and layout of F2 (and F1 before it), the sign-off command's function, logic, grid, macro, placement, power, IR, constraint and corner checks.
+Closed: the interface specification, the reference model and its checks, the RTL of every unit at full size, frozen at `5a00112` with the outline, the testbench (eleven runs, all passing), coverage and mutants at their bars with the one survivor proved unobservable at smoothing's ports (B3), the constraints of both modes, placement that meets the setup target, the project's scan shift and four-state reset simulations, a flow through placement that CI runs on every landing, the integration views and their check (W1, on R4's database), and, on the routed netlist and layout of F2, the sign-off command's function, logic, grid, macro, placement, power, IR, constraint and corner checks.
 
 Open, in the order of the next work:
 
-- A clean detailed route. R3 ([runs/route-2.rst](runs/route-2.rst)) ran the router for one iteration on G3 (1 h 51 min at 8 threads, 44.0 GB peak) and left 68,688 violations; a second iteration (R2) ran slower than the first and was stopped. The global route's usage, summed in 10 um bins (`make grt-usage`), predicts where: G3's 44 bins at 85% or more held 337 violations each against 60 to 90 elsewhere, 34 of them over the denoiser's register file (64 entries of 32 bits, four read and four write ports), though no bin overflowed ([runs/route-3.rst](runs/route-3.rst)). The cause was the denoiser fence, which the placer had filled to 74% against 62% outside it. P8 sizes the fence for 40%: at its global route (G4) 14 bins stand at 85% or more, 3 of them over the file, and the fullest lie beside the SRAM columns' pin edges. The file's spread lengthened its entries' gated clock nets, and the tree's skew rose from 174 to 289 ps at SS (setup -11.7 ps at G4 against -7.3 ps). R4, one router iteration on G4, left 60,750 violations against 68,688 (1 h 41 min, 43.3 GB): 38% fewer of the uncapped types over the file, none fewer elsewhere ([runs/route-drc-r4.png](runs/route-drc-r4.png)). At about 1 h 40 min an iteration the router cannot be run to the end in one session from that baseline. Next: lower the usage everywhere (placement density and the global route's layer adjustments, set from the usage map and judged at global route), the tree's balance of the file's gated branches (delay on the early branches after the tree), the channels beside the SRAM pins, then routing to the end with the timing ECO.
-- The sign-off run. F2 ([runs/signoff-2.rst](runs/signoff-2.rst)) is the first whole run of the routed layout; `runs/signoff.csv` is the figures file that its `--record` wrote, committed as generated. Its misses stand in `signoff/pending`: setup, hold, slew, routing, LVS shorts, 23 DRC rules, and two clock items over estimate bank 4 (one port register 50.2 ps from the mean against 45.2 ps, 25 clock pins at 65.3 ps slew at TT against 60 ps). The deck's M6 width markers came from the macro grid's via stacks, and the grid no longer makes them (commit `8cd45c9`; the R3 layout predates it). The own checks passed on the routed netlist: layout, scan shift 17 of 17, reset 22 of 22.
-- Weakness: VSS drops 2.77% against the 3% limit at the north-west corner beside estimate bank 0, 1.7 times VDD's drop. Read from the grid database: in the 15 um channel west of the bank columns, beside the banks, the rails reach M9 through one via stack a net, VDD's at x = 9.7 um near the channel's middle and VSS's at x = 4.8 um near its west end; the VSS strap at x = 14.9 um, which half overhangs the bank's halo, gets no stack there (it does in the rows between the bank rows). The cells at the channel's east end are thus 11 um of rail from VSS. The fix is a strap offset that puts both nets' straps inside the channel; not tried yet, since it changes the grid under every stage. The grid database also holds 316 markers of pdngen's "Via" category, which have not been read.
-- Hold repair after the tree took 16,704 buffers (K1). Traced to the pin that each chain of them ends at, 7,125 end at scan inputs, 5,565 at buffer and gate inputs and 2,544 at SRAM inputs ([runs/route-3.rst](runs/route-3.rst)). Ordering the chains by clock gate (P8) halved the shifts that cross branches of the tree and cut the scan-input share to 5,254, but K2's tree had 251 ps of skew at SS against 164 ps, and the total stayed at 16,169. SRAM clocks taken from higher up the tree are not tried yet.
-- One surviving control mutant in smoothing (the reset value of `band_valid_q`) is believed unobservable, which is not proved.
-- RTL assertions in the register file and the FFT sequencer fire at time 0 when registers start random, before reset. signoff's RTL runs start from zero, and the gate-level runs have no assertions.
+- A clean detailed route of the current flow. Its global route (G6, on K4 after repair) is to be judged by its usage map (`make grt-usage`) against G4's, where M2 to M7 ran at 62% mean with 14 bins at 85% or more and M2 held 36,812 of R4's 60,750 violations. The route stage now runs the router to the end; at about 100 minutes and 43 GB an iteration at 8 threads, that needs a session of its own with nothing else on the machine ([runs/route-3.rst](runs/route-3.rst), [runs/place-8.rst](runs/place-8.rst)).
+- The register file placed as an array. The trial P9R ([runs/place-rf-1.rst](runs/place-rf-1.rst)) pre-places the file's flops in rows of entries and columns of bits inside the fence (`flow/rf_place.tcl`, not yet part of the flow). On P9's floorplan it met `rf_read` by 73 ps at placement against -11 ps without it. P11 runs it on P10's floorplan.
+- The clock tree. The balance ([runs/tree-2.rst](runs/tree-2.rst)) halved K2's skew in trial T5, but on P10 (K4) it left 170 ps at SS and 112 ps at FF: a few registers stay 36 ps past the 99th percentile that the balance aims at, and delaying the branches that also carry banks 1 and 2 left those SRAMs up to 79 ps after their earliest launching register. Next: speed up the late leaves, and keep branches that lead to SRAMs out of the branch delay.
+- The timing ECO stage on the routed database, which is not written yet, and a whole sign-off run of a clean route. F2's misses stand in `signoff/pending` (setup, hold, slew, routing, LVS shorts, 23 DRC rules, port register skew, clock slew).
+- Static IR drop: VSS dropped 2.77% against 3% in F2, at the far end of the west bank channel, where the VSS strap overhung the bank halo and got no via stack. The M9 straps now alternate every 5.4 um, so every bank channel holds one of each net; the drop has not been measured on a layout of the current flow.
+- The views in `views/` are W1's, built from R4's database, so the sign-off run's `rebuilt` check fails until they are built again from the final layout. The Liberty views carry only the late clock to output (up to 266 ps later than the earliest output change at SS on R4), so hold at the top's capturing registers must be checked with the block's netlist and extraction ([runs/views-1.rst](runs/views-1.rst)).
+- Gate-level simulations are zero-delay, and the RTL assertions have had no four-state run, since Icarus rejects concurrent assertions.
 
 ## Using the repository
 
@@ -56,9 +57,9 @@ The test command, which CI runs through `.ci/run`:
 
 It runs `signoff run signoff/adrift_ce.toml --only lock,design,bench,mutants`, the model's checks (`python3 model/check_model.py`), the flow through placement, `signoff run --early` on the placed database and the floorplan check. It takes about half an hour on 15 cores.
 
-`make signoff` builds every stage into `build/flow` and runs `flow/signoff.sh` (`SIGNOFF_ARGS=--record` passes `--record` to the sign-off command): the sign-off command on `signoff/adrift_ce.toml`, then the project's own checks, which are the floorplan and layout check (`flow/check_floorplan.tcl`, on the final database), the scan shift simulation and its self-test (`tests/scan/scan_shift.py`) and the four-state reset simulation with its self-test (`tests/reset/reset_sim.py`). Read latency and lane latency are checked by the testbench in every run. It takes hours.
+`make signoff` builds every stage into `build/flow`, builds the integration views (`make views`, checked by `make check-views`; see [doc/integration.rst](doc/integration.rst)) and runs `flow/signoff.sh` (`SIGNOFF_ARGS=--record` passes `--record` to the sign-off command): the sign-off command on `signoff/adrift_ce.toml`, then the project's own checks, which are the floorplan and layout check (`flow/check_floorplan.tcl`, on the final database), the scan shift simulation and its self-test (`tests/scan/scan_shift.py`) and the four-state reset simulation with its self-test (`tests/reset/reset_sim.py`). Read latency and lane latency are checked by the testbench in every run. It takes hours.
 
-Stage targets, each saving a database: `make synth`, `floorplan`, `pdn`, `scan`, `place`, `tree`, `cts`, `grt`, `route` and `gds`, with `BUILD=` for the folder (default `build/flow`) and `THREADS=`. A stage is redone when the checksum of its own inputs changes. `make signoff-early` and `make check-floorplan` check a placed database; `make grt-usage` writes the global route's usage against capacity in 10 um bins (`flow/grt_usage.tcl`), by which a placement is judged before detailed routing; `python3 flow/drc_map.py` maps the detailed router's report. `python3 model/make_cases.py` regenerates the test cases in `tests/cases/`.
+Stage targets, each saving a database: `make synth`, `floorplan`, `pdn`, `scan`, `place`, `tree`, `cts`, `grt`, `route` and `gds`, with `BUILD=` for the folder (default `build/flow`) and `THREADS=`. A stage is redone when the checksum of its own inputs changes. `make signoff-early` and `make check-floorplan` check a placed database; `make grt-usage` writes the global route's usage against capacity in 10 um bins (`flow/grt_usage.tcl`) with a summary and a map (`flow/usage_map.py`), by which a placement is judged before detailed routing; `python3 flow/drc_map.py` maps the detailed router's report. `python3 model/make_cases.py` regenerates the test cases in `tests/cases/`.
 
 ## Tools
 
@@ -69,6 +70,7 @@ Stage targets, each saving a database: `make synth`, `floorplan`, `pdn`, `scan`,
 | OpenROAD | floorplan, power grid, scan, placement, clock tree, routing, fill |
 | Verilator | testbench runs, through `signoff` |
 | Icarus Verilog | the scan shift and four-state reset simulations |
+| SymbiYosys with Yosys and `read_slang` | the proof that the surviving mutant is unobservable (`tests/formal/`) |
 | Python 3 | reference model and test cases |
 | KLayout | GDS merge (through the stock flow's step), layout pictures |
 
@@ -82,9 +84,11 @@ Stage targets, each saving a database: `make synth`, `floorplan`, `pdn`, `scan`,
 | `tests/models/` | simulation models of the SRAM macros and the clock-gate cell |
 | `tests/unit/` | the denoiser's own bench |
 | `tests/scan/`, `tests/reset/` | scan shift and four-state reset simulations of a gate-level netlist |
+| `tests/formal/` | formal proof about the surviving control mutant |
 | `model/` | reference model, its checks and the twiddle ROM generator |
 | `constraints/` | SDC for the flow and for modes `func` and `shift` |
 | `flow/` | synthesis settings and the flow's own stages |
 | `signoff/` | sign-off configuration and the locked limits |
-| `doc/` | plan, interface specification, design review |
+| `doc/` | plan, interface specification, integration manual, design review |
+| `views/` | the abstract and the Liberty views, generated by `make views` |
 | `runs/` | table of runs, run records and the layout picture |
