@@ -346,6 +346,26 @@ Each run that decided something is listed here, with a record where there is mor
      -
      - 29,566
      - `tree-2.rst`
+   * - P9R
+     - P9's scan database, ``flow/rf_place.tcl`` as a trial
+     - placement with the register file pre-placed as an array of entry rows and bit columns; then the tree and repair of K3's flow
+     - -9.1
+     - -18
+     - +11.8
+     -
+     -
+     - 27,923
+     - `place-rf-1.rst`
+   * - P11
+     - P10's scan database, ``flow/rf_place.tcl`` as a trial
+     - placement: P10 with the register file pre-placed as an array
+     - -13.1
+     - -13
+     - +11.8
+     -
+     -
+     - 28,075
+     - `place-rf-1.rst`
    * - B3
      - ``9c080a3`` and ``aba41e8``
      - function: design, bench, coverage and mutants, assertions after reset, formal proof of the surviving mutant
