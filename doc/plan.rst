@@ -161,10 +161,11 @@ Clock gates (``ICGx2_ASAP7_75t_L`` behind ``clock_gate``) sit on each of the 64 
 
 The SRAM inputs need 50 ps of hold at every corner, so the macro clock pins are fed ahead of the registers that launch into them, rather than padding the 1,370 macro inputs with hold buffers. Hanging each SRAM clock pin on the register tree one buffer above the leaf of its earliest launching register delayed that whole subtree through the long wire to the macro, and the SRAMs ended up to 288 ps late at SS (trial T1 in the run records). The tree builder's own macro tree, left to pad itself with delay buffers up to the registers' insertion, clocked them up to 195 ps after their earliest launching register (K2), and hold repair then added about 3,000 buffers at the SRAM inputs.
 
-The tree is therefore built without the tree builder's delay buffers and balanced afterwards by ``flow/clock_balance.tcl``, at SS with placement parasitics:
+The tree builder's delay buffers that lead to SRAM clock pins only are therefore removed, and the tree is balanced afterwards by ``flow/clock_balance.tcl``, at SS with placement parasitics:
 
-- Every register clock net whose mean arrival is more than half a delay cell below the 99th percentile of the registers' arrivals, less 60 ps, gets a chain of BUFx4 cells ahead of its driver. Where the net also feeds other tree cells, its registers are first split off behind a BUFx8 of their own. The tree builder balances gated branches against free ones only coarsely, and the early leaves set the 164 to 251 ps of register skew of K1 and K2.
-- Each SRAM is set 100 ps ahead of its earliest launching register, within 20 ps. At FF this is about 60 ps, which covers the 50 ps of hold with the launching register's own delay. At SS it stays inside the 196 ps that the SRAM's clock to output gives its capture registers at the early derate.
+- Each branch is delayed as a whole, by BUFx4 cells ahead of its buffer or clock gate, until its latest register reaches the 99th percentile of the registers' arrivals. A clock gate then moves with the registers that it clocks. The tree builder balances gated branches against free ones only coarsely, and the early branches set the 164 to 251 ps of register skew of K1 and K2.
+- Every register clock net whose mean arrival is still more than half a cell below that percentile less 60 ps gets a chain ahead of its driver. Where the net also feeds other tree cells, its registers are first split off behind a BUFx8 of their own.
+- Each SRAM is set 100 ps ahead of its earliest launching register, within 20 ps, by cells ahead of its clock pin. At FF this is about 60 ps, which covers the 50 ps of hold with the launching register's own delay. At SS it stays inside the 196 ps that the SRAM's clock to output gives its capture registers at the early derate. The balance can delay an SRAM but never bring it forward.
 
 ``flow/clock_report.tcl`` reports each SRAM's arrival against its launching registers at SS and FF after every stage from the tree on, and the skew at FF on the SRAM inputs stays a checked item.
 
