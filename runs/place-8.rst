@@ -1,7 +1,7 @@
 Placement runs P9 and P10
 =========================
 
-P7 and P8 placed at a target density of 0.62, while the cells after hold repair take about 38% of the core that the macros and their halos leave free. The placer packed the band and the fence, left two fifths of the core empty, and the global routes G3 and G4 ran at 61 to 62% mean usage of M2 to M7 with bins at 85% and over. Both runs here place the frozen netlist (the synthesis of P7) with three floorplan changes, each derived in the plan (Floorplan and Placement):
+P7 and P8 placed at a target density of 0.62, while the cells after hold repair take about 38% of the core that the macros and their halos leave free. The placer packed the band and the fence, left two fifths of the core empty, and the global routes G3 and G4 ran at 61 to 62% mean usage of M2 to M7 with bins at 85% and over. ``runs/grt-usage-g4.png`` maps G4's usage of M2 to M7 in 10 um bins, leaving out the layers that a macro fills (``flow/usage_map.py``, white at 50% or less, red at 90%): the denoiser fence stands out, with M3 and M5 at 85 to 94% there. Both runs here place the frozen netlist (the synthesis of P7) with three floorplan changes, each derived in the plan (Floorplan and Placement):
 
 - The target density is the share of the free rows that the cells will take once the tree and repair have added their 15%, counted with the placer's padding. It comes out at 0.53 (35,564 um2 of free rows, 13,246 um2 of cells, 16,100 um2 padded).
 - The rows are cut back from each macro's pin edge by a strip that holds one M5 or M7 track for each of its signal pins, 7.344 um for a bank and 14.364 um for the result SRAM. The channel between two facing pin edges then holds no rows.
