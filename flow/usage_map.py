@@ -26,12 +26,15 @@ with open(usage_file) as stream:
 if not any(layer == "all" for layer, _, _ in bins):
     sys.exit(f"{usage_file}: no bins of all layers")
 
-lines = [f"usage in {usage_file}", "", "layer  mean  90th percentile, over bins that no macro fills"]
+# The capacity is the router's, after its layer adjustments, so runs with other adjustments are
+# compared by the usage in tracks.
+lines = [f"usage in {usage_file}", "", "layer  mean  90th percentile, over bins that no macro fills, and usage in tracks"]
 for layer in ["M2", "M3", "M4", "M5", "M6", "M7"]:
     shares = sorted(100 * u / c for (name, _, _), (u, c) in bins.items() if name == layer and c and u < c)
     if not shares:
         sys.exit(f"{usage_file}: no bins of {layer}")
-    lines.append(f"{layer:5s} {statistics.mean(shares):5.1f} {shares[int(0.9 * len(shares))]:5.1f}")
+    tracks = sum(u for (name, _, _), (u, c) in bins.items() if name == layer)
+    lines.append(f"{layer:5s} {statistics.mean(shares):5.1f} {shares[int(0.9 * len(shares))]:5.1f} {tracks:9d}")
 total = {(x, y): 100 * u / c for (name, x, y), (u, c) in bins.items() if name == "all" and c}
 lines += ["", f"M2 to M7: mean {statistics.mean(total.values()):.1f}%, "
           f"{sum(1 for v in total.values() if v >= 80)} bins at 80% or more, "
