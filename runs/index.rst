@@ -366,6 +366,26 @@ Each run that decided something is listed here, with a record where there is mor
      -
      - 28,075
      - `place-rf-1.rst`
+   * - G6
+     - ``ab13c15`` (K4 database after repair)
+     - global route with the layer adjustments 0.5, 0.4, 0.25, 0.15: still in the router's extra iterations to remove overflow (15 of 50 after 50 minutes) when the work stopped; G4 needed 5
+     -
+     -
+     -
+     - not finished
+     -
+     -
+     - `place-8.rst`
+   * - G6b
+     - K4 database after repair, first global route only
+     - control for G6 with the earlier uniform adjustment of 0.25: still in its extra iterations (8 of 50 after 17 minutes) when the work stopped
+     -
+     -
+     -
+     - not finished
+     -
+     -
+     - `place-8.rst`
    * - B3
      - ``9c080a3`` and ``aba41e8``
      - function: design, bench, coverage and mutants, assertions after reset, formal proof of the surviving mutant

@@ -41,7 +41,7 @@ Closed: the interface specification, the reference model and its checks, the RTL
 
 Open, in the order of the next work:
 
-- A clean detailed route of the current flow. Its global route (G6, on K4 after repair) is to be judged by its usage map (`make grt-usage`) against G4's, where M2 to M7 ran at 62% mean with 14 bins at 85% or more and M2 held 36,812 of R4's 60,750 violations. The route stage now runs the router to the end; at about 100 minutes and 43 GB an iteration at 8 threads, that needs a session of its own with nothing else on the machine ([runs/route-3.rst](runs/route-3.rst), [runs/place-8.rst](runs/place-8.rst)).
+- A clean detailed route of the current flow. Its global route did not finish: G6 (on K4 after repair) was still in the router's extra iterations to remove overflow, 15 of 50 after 50 minutes, where G4 had needed 5, and a control with the earlier uniform adjustment (G6b) was no faster. Where the overflow lies has not been read. The global route is to be judged by its usage map (`make grt-usage`) against G4's, where M2 to M7 ran at 62% mean with 14 bins at 85% or more and M2 held 36,812 of R4's 60,750 violations. The route stage now runs the router to the end; at about 100 minutes and 43 GB an iteration at 8 threads, that needs a session of its own with nothing else on the machine ([runs/route-3.rst](runs/route-3.rst), [runs/place-8.rst](runs/place-8.rst)).
 - The register file placed as an array. The trial P9R ([runs/place-rf-1.rst](runs/place-rf-1.rst)) pre-places the file's flops in rows of entries and columns of bits inside the fence (`flow/rf_place.tcl`, not yet part of the flow). On P9's floorplan it took `rf_read` at placement from -11 to +73 ps; on P10's (P11) from +34 to +38 ps, and in both it halved the entry gates' clock nets (159 to 73 um). It is judged at global route before it is adopted.
 - The clock tree. The balance ([runs/tree-2.rst](runs/tree-2.rst)) halved K2's skew in trial T5, but on P10 (K4) it left 170 ps at SS and 112 ps at FF: a few registers stay 36 ps past the 99th percentile that the balance aims at, and delaying the branches that also carry banks 1 and 2 left those SRAMs up to 79 ps after their earliest launching register. Next: speed up the late leaves, and keep branches that lead to SRAMs out of the branch delay.
 - The timing ECO stage on the routed database, which is not written yet, and a whole sign-off run of a clean route. F2's misses stand in `signoff/pending` (setup, hold, slew, routing, LVS shorts, 23 DRC rules, port register skew, clock slew).
