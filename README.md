@@ -28,7 +28,7 @@ Run names refer to the table in [runs/index.rst](runs/index.rst). P7 and K1 ran 
 | cells | about 52,000 (estimate) | 97,903 synthesized, 121,362 at global route (G3); current flow: 102,518 placed, 116,100 after the tree and repair | G3, P10, K4 | plan corrected |
 | scan | 16 chains, every flop | 16 chains of 703 or 704 flops, 11,252 flops, flushed in simulation after the tree, after global route and on the routed netlist (17 passed, 0 failed) | V2, V3, F2 | met |
 | no control output unknown after reset | four-state simulation | 22 passed, 0 failed on the netlists after the tree, after global route and on the routed netlist | V2, V3, F2 | met |
-| global route | no overflow | 0 overflow, 32.1% of the tracks | G3 | met |
+| global route | no overflow | 0 overflow, 32.1% of the tracks (G3); the current flow's first global route had not removed its overflow after 15 extra iterations (G6) | G3, G6 | met on G3, open in the current flow |
 | routing layers | signals M1 to M7 | signals on M2 to M7, clock on M4 to M7 in global route | G3 | met in global route |
 | static IR drop | 3% per rail | VDD 1.62% (11.3 mV), VSS 2.77% (19.4 mV, beside estimate bank 0) at 94.2 mW (TT), supplies fed over their M9 pins; the current flow's straps, which give every bank channel both supplies, are not yet measured | F2 | met, VSS with 0.23 points to spare |
 | DRC, LVS, antennas | clean | router: 68,688 violations after its first iteration; sign-off routing check: 55,631 markers in 40 rule items and 10,156 shorts, no open net; deck: 23 rules, 1,730 markers in 119 of 594 windows; LVS: 2,849 shorts; antennas: the kit has no rules for sign-off, 0 at global route | R3, F2 | not met |
