@@ -21,7 +21,7 @@ ORFS_RESULTS := $(BUILD)/orfs/results/asap7/adrift_ce/base
 OPENROAD := openroad -exit -no_splash -threads $(THREADS)
 COMMON := flow/load.tcl constraints/adrift_ce.sdc
 
-.PHONY: synth floorplan pdn scan place tree cts grt route gds views check-views ci signoff signoff-early grt-usage check-floorplan clean-flow FORCE
+.PHONY: synth floorplan pdn scan place tree cts grt route eco gds views check-views ci signoff signoff-early grt-usage check-floorplan clean-flow FORCE
 
 # A stage depends on a stamp that holds the checksums of its own inputs. The stamp is rewritten
 # only when they change, so a fresh checkout over a kept build folder rebuilds nothing.
@@ -40,7 +40,9 @@ $(eval $(call stamp,place,flow/place.tcl flow/stitch.tcl flow/report.tcl $(COMMO
 $(eval $(call stamp,tree,flow/cts.tcl flow/clock_balance.tcl flow/clock_report.tcl flow/report.tcl $(COMMON)))
 $(eval $(call stamp,cts,flow/cts_repair.tcl flow/clock_report.tcl flow/report.tcl $(COMMON)))
 $(eval $(call stamp,grt,flow/grt.tcl flow/clock_report.tcl flow/report.tcl $(COMMON)))
-$(eval $(call stamp,route,flow/route.tcl flow/clock_report.tcl flow/report.tcl flow/picture.py $(COMMON)))
+$(eval $(call stamp,route_first,flow/route_first.tcl $(COMMON)))
+$(eval $(call stamp,route,flow/route.tcl flow/route_violations.tcl $(COMMON)))
+$(eval $(call stamp,eco,flow/eco.tcl flow/route_violations.tcl flow/clock_report.tcl flow/report.tcl flow/picture.py $(COMMON)))
 $(eval $(call stamp,views,flow/views.tcl flow/views_liberty.tcl constraints/func.sdc constraints/shift.sdc $(COMMON)))
 
 synth: $(BUILD)/1_synth.v
@@ -51,7 +53,8 @@ place: $(BUILD)/5_place.odb
 tree: $(BUILD)/6_tree.odb
 cts: $(BUILD)/6_cts.odb
 grt: $(BUILD)/7_grt.odb
-route: $(BUILD)/final.odb
+route: $(BUILD)/8_route.odb
+eco: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 views: $(BUILD)/views/adrift_ce.lef
 
@@ -84,8 +87,16 @@ $(BUILD)/6_cts.odb: $(BUILD)/6_tree.odb $(BUILD)/stamps/cts.sha
 $(BUILD)/7_grt.odb: $(BUILD)/6_cts.odb $(BUILD)/stamps/grt.sha
 	$(OPENROAD) flow/grt.tcl 2>&1 | tee $(BUILD)/logs/7_grt.log
 
-$(BUILD)/final.odb: $(BUILD)/7_grt.odb $(BUILD)/stamps/route.sha
+# The detailed route runs in two rounds: the router's first iterations, saved, then the rest from them.
+$(BUILD)/8_route_1.odb: $(BUILD)/7_grt.odb $(BUILD)/stamps/route_first.sha
+	$(OPENROAD) flow/route_first.tcl 2>&1 | tee $(BUILD)/logs/8_route_1.log
+
+$(BUILD)/8_route.odb: $(BUILD)/8_route_1.odb $(BUILD)/stamps/route.sha
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/logs/8_route.log
+
+# Timing ECO on the routed database, then fill and the final database, netlist and parasitics.
+$(BUILD)/final.odb: $(BUILD)/8_route.odb $(BUILD)/stamps/eco.sha
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/9_eco.log
 	$(PYTHON_EXE) flow/picture.py $(BUILD)/final.def $(BUILD)/reports/final.png
 
 # The GDS is streamed by the stock flow's merge step, from the DEF in its results folder so that

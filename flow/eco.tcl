@@ -1,0 +1,112 @@
+# Timing ECO on the routed database: extraction, repair against the extracted parasitics at SS
+# and FF, then only the new and changed cells placed and their nets routed again, then fill and
+# the final database, netlist and parasitics. Reads 8_route.odb and writes final.odb.
+set corners {ss ff}
+set ::clock_tree_built 1
+source flow/load.tcl
+load_stage $build_dir/8_route.odb
+set_routing_layers -signal M2-M7 -clock M4-M7
+set block [ord::get_db_block]
+# A routed database from an earlier flow may hold fill; the repair needs the rows free.
+remove_fillers
+
+define_process_corner -ext_model_index 0 X
+proc extract {spef} {
+  global platform_dir corners
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  # The extraction stays in the database until it is written and read back: without this the
+  # stage's timing had no wire at all (R3).
+  write_spef $spef
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+}
+extract $build_dir/8_route.spef
+set stage 9_eco_before
+source flow/report.tcl
+
+# Each cell's master and place before the repair, so that the nets of cells that the repair adds,
+# resizes or moves can have their wires removed for the router.
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Unchanged cells are locked during legalisation, so that only new and resized cells move.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0
+# Hold inside the block is kept 5 ps over the limit, since a top's flat timing reads it a few ps worse.
+repair_timing -hold -hold_margin 5
+join_fence
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]] &&
+      [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement -max_displacement $legal_reach
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# The nets of every added, resized or moved cell lose their wires and are routed again.
+set changed_cells 0
+set changed_nets [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  incr changed_cells
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [lsearch {POWER GROUND} [$net getSigType]] < 0} {
+      dict set changed_nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $changed_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $before] cells before, $changed_cells added, resized or moved, [dict size $changed_nets] nets to route again"
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/9_eco_congestion.rpt
+
+source flow/route_violations.tcl
+set drc_report $build_dir/reports/9_eco_drc.rpt
+detailed_route -output_drc $drc_report -verbose 1
+set violations [route_violations $drc_report]
+puts "eco: $violations violations in the route's report (at most 10,000 a type)"
+if {$violations == 0} {
+  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route -output_drc $drc_report -verbose 1
+  }
+}
+check_antennas -report_file $build_dir/reports/9_eco_antennas.rpt
+
+# fill
+# Each flavour needs its own fillers beside its cells (DPL-0050 otherwise).
+set fillers {}
+foreach flavour {L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build_dir/final.v
+
+extract $build_dir/final.spef
+set stage 9_eco
+source flow/report.tcl
+source flow/clock_report.tcl
