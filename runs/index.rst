@@ -366,9 +366,29 @@ Each run that decided something is listed here, with a record where there is mor
      -
      - 28,075
      - `place-rf-1.rst`
+   * - K5
+     - ``ab13c15`` (P11 database)
+     - clock tree of the flow on P11 (23 SRAM-only delay buffers removed, 214 cells ahead of branches); figures before repair
+     - -116.3
+     - -50,732
+     - -97.6
+     -
+     -
+     - 28,638
+     - `place-rf-1.rst`
+   * - K5 repair
+     - ``ab13c15`` (K5 database)
+     - repair after the tree at SS and FF: 9,480 hold buffers
+     - -27.8
+     - -56
+     - +13.6
+     -
+     -
+     - 29,371
+     - `place-rf-1.rst`
    * - G6
      - ``ab13c15`` (K4 database after repair)
-     - global route with the layer adjustments 0.5, 0.4, 0.25, 0.15: still in the router's extra iterations to remove overflow (15 of 50 after 50 minutes) when the work stopped; G4 needed 5
+     - global route with the layer adjustments 0.5, 0.4, 0.25, 0.15: still in the router's extra iterations to remove overflow at 39 of 50 after 3 h 44 min at 8 threads, when the machine stopped it; G4 needed 5
      -
      -
      -
@@ -378,11 +398,11 @@ Each run that decided something is listed here, with a record where there is mor
      - `place-8.rst`
    * - G6b
      - K4 database after repair, first global route only
-     - control for G6 with the earlier uniform adjustment of 0.25: still in its extra iterations (8 of 50 after 17 minutes) when the work stopped
+     - control for G6 with the earlier uniform adjustment of 0.25 (6 threads): zero overflow after 10 extra iterations, 15 min of routing; usage M2 45%, M3 61%, M4 45%, M5 45%, M6 29%, M7 21%
      -
      -
      -
-     - not finished
+     - 0
      -
      -
      - `place-8.rst`

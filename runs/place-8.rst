@@ -96,4 +96,4 @@ P10 fences the despreader at the east end of the band, between the crossbar and 
 
 P10 is within the setup target of -45 ps at placement, with its five misses inside one butterfly lane (``window_q`` to ``chunk_q``), and ``rf_read`` keeps 34 ps. Before repair it stood at -902 ps on a single lane path, but with less than half of P9's total negative slack (-50.0 ns against -118.6 ns). The despreader stays in the band, and part of the store's read lanes moves towards the denoiser into the north-east. ``flow/check_floorplan.tcl`` passed all 90 items on the P10 database, and ``signoff run --early`` passed 5 of 5. The picture of P10 is ``runs/place.png``: the channels between facing pin edges are empty, and the cells now fill the north-east between the second bank column and the result SRAM.
 
-How much the three changes lower the global route's usage is judged at P10's global route, which did not finish. G6, on K4 after repair with the layer adjustments of ``flow/grt.tcl``, was still in the router's extra iterations to remove overflow when the work stopped (15 of 50 after 50 minutes at 8 threads), where G4 on P8 had needed 5. A control G6b with the earlier uniform adjustment of 0.25 had reached 8 of 50 after 17 minutes at 6 threads. Both point at the placement rather than the adjustments alone, and the overflow's place has not been read: the channels between facing pin edges, which now carry every wire of two banks without cells, and the despreader fence's edges are the first to look at.
+How much the three changes lower the global route's usage is judged at P10's global route. G6, on K4 after repair with the layer adjustments of 0.5 on M2, 0.4 on M3, 0.25 on M4 and M5 and 0.15 above, was still in the router's extra iterations to remove overflow at 39 of 50 after 3 h 44 min at 8 threads, when the machine stopped it; G4 on P8 had needed 5. The control G6b, on the same database with the earlier uniform adjustment of 0.25 and the first global route only, reached zero overflow after 10 extra iterations (15 minutes of routing at 6 threads), with M3 at 61% of its adjusted capacity and M2 at 45%. An earlier version of this record, written while both were still running, put the cause on the placement; the control's result puts it on the adjustments of M2 and M3, which took 52% and 43% of those layers' tracks, where the cells' pins need them. The global route stage went back to 0.25 on M2 to M5 and keeps 0.15 on M6 and M7 (G7 and G8, below).
