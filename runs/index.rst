@@ -406,6 +406,46 @@ Each run that decided something is listed here, with a record where there is mor
      -
      -
      - `place-8.rst`
+   * - G7
+     - ``cc88c76`` (K4 database after repair)
+     - global route stage: first route 0 overflow after 9 extra iterations; setup -41.1 ps after the first repair, -513.6 ps after the second full route, -44.4 ps after the last repair; the last incremental route wrapped its overflow counter (1,048,442) and the stage stopped (EST-0005), no database
+     - -44.4
+     - -347
+     - -89.6
+     - 1,048,442
+     -
+     -
+     - `route-4.rst`
+   * - G8
+     - ``cc88c76`` (K5 database after repair)
+     - global route stage on P11: first route still in its extra iterations at 46 of 50 after 3 h 31 min (6 threads), stopped
+     -
+     -
+     -
+     - not finished
+     -
+     -
+     - `route-4.rst`
+   * - G9
+     - ``cc88c76`` (K4 database after repair), trial script without ``pin_access``
+     - global route once, then repair inside an incremental route: first route 0 overflow, setup -475.9 ps and hold -116.5 ps before repair, 3,058 slew violations (2,553 in the register file); stopped in its repair to leave memory to R5
+     - -475.9
+     -
+     - -116.5
+     - 0
+     -
+     -
+     - `route-4.rst`
+   * - R5
+     - ``cc88c76`` (G6b database)
+     - detailed route, first round (iteration 0) at 8 threads: 46,101 violations counted at 90% after 77 minutes, 39.4 GB; running when recorded
+     -
+     -
+     -
+     -
+     - 46,101 at 90%
+     -
+     - `route-4.rst`
    * - B3
      - ``9c080a3`` and ``aba41e8``
      - function: design, bench, coverage and mutants, assertions after reset, formal proof of the surviving mutant

@@ -4,18 +4,18 @@ Adrift-CE is the CSI-RS channel estimator of an NR handset modem, implemented as
 
 <img src="runs/route.png" width="320" alt="layout after one router iteration and fill (R3): eight estimate banks in two columns on the west, result SRAM in the north-east, denoiser between them">
 
-The design is **not signed off**. The RTL and the outline are frozen at commit `5a00112`. The whole sign-off run F2 of both modes read the R3 layout (one router iteration on the P7 placement): `SIGNOFF FAIL adrift_ce (not signed off): 22 passed; failed: record; open: routing, drc, lvs, slack, clocks, electrical`, with every miss listed in `signoff/pending`. Those misses gather where the router did not finish, which traced back to a placement that packed the band and the denoiser and left two fifths of the core empty, and to a clock tree with 164 to 289 ps of skew at SS, for which hold repair added 16,000 buffers. The flow has since been reworked at those causes (commit `ab13c15`): a placement density derived from the free rows, strips beside the SRAM pin edges cut from the rows, the denoiser fence at full height and a despreader fence in the band, M9 straps that give every bank channel both supplies, a clock balance after the tree, global-route layer adjustments from the router's violations by layer, and a route stage that runs the router to the end. P10 is that flow's placement, K4 its tree; its global route and a detailed route to the end have not run yet, so no layout of the current flow exists and F2's sign-off figures stand.
+The design is **not signed off**. The RTL and the outline are frozen at commit `5a00112`. The whole sign-off run F2 of both modes read the R3 layout (one router iteration on the P7 placement): `SIGNOFF FAIL adrift_ce (not signed off): 22 passed; failed: record; open: routing, drc, lvs, slack, clocks, electrical`, with every miss listed in `signoff/pending`. Those misses gather where the router did not finish, which traced back to a placement that packed the band and the denoiser and left two fifths of the core empty, and to a clock tree with 164 to 289 ps of skew at SS, for which hold repair added 16,000 buffers. The flow has since been reworked at those causes (commit `ab13c15`): a placement density derived from the free rows, strips beside the SRAM pin edges cut from the rows, the denoiser fence at full height and a despreader fence in the band, M9 straps that give every bank channel both supplies, a clock balance after the tree, global-route layer adjustments from the router's violations by layer, and a route stage that runs the router to the end. P10 is that flow's placement, K4 its tree. Its first global route has no overflow (G6b and G7), but the global route stage as written stopped in its last incremental route (G7, [runs/route-4.rst](runs/route-4.rst)), and the first detailed-route round (R5) ran on G6b's database, which has no global-route repairs. No layout of the current flow is routed to the end, so F2's sign-off figures stand.
 
 ## Targets and results
 
-Run names refer to the table in [runs/index.rst](runs/index.rst). P7 and K1 ran the flow of commit `c3506e8`, G3 that of `eab5af6`, R3, F1 and F2 that of `6f221b4`, P8, K2, G4 and R4 that of `8cd45c9`, and P9, K3, P10 and K4 that of `ab13c15` (P9 and K3 with its first forms of the fences and the balance, described in their records); all on the frozen RTL and P7's synthesis. The sign-off figures are F2's on the R3 layout, the function figures B2's (`signoff --only design,bench`, then `--only coverage,mutants` on `5a00112`) and B3's (the same on `aba41e8`, whose RTL differs only in assertion code, which now waits for the first reset; 85 random-start runs of the bench are clean).
+Run names refer to the table in [runs/index.rst](runs/index.rst). P7 and K1 ran the flow of commit `c3506e8`, G3 that of `eab5af6`, R3, F1 and F2 that of `6f221b4`, P8, K2, G4 and R4 that of `8cd45c9`, and P9, K3, P10 and K4 that of `ab13c15` (P9 and K3 with its first forms of the fences and the balance, described in their records), G7, G8, G9 and R5 that of `cc88c76` (G9 a trial form of the global route stage, R5 on G6b's database); all on the frozen RTL and P7's synthesis. The sign-off figures are F2's on the R3 layout, the function figures B2's (`signoff --only design,bench`, then `--only coverage,mutants` on `5a00112`) and B3's (the same on `aba41e8`, whose RTL differs only in assertion code, which now waits for the first reset; 85 random-start runs of the bench are clean).
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| clock, setup at SS, 5% OCV, 27 ps uncertainty | 904.2 ps, WNS >= 0 | -108.1 ps, 240 endpoints, TNS -7.171 ns on the one-iteration route (F2); current flow: -17.0 ps, 5 endpoints, at placement (P10), -26.7 ps, 16 endpoints, after the tree and repair (K4) | F2, P10, K4 | not met |
+| clock, setup at SS, 5% OCV, 27 ps uncertainty | 904.2 ps, WNS >= 0 | -108.1 ps, 240 endpoints, TNS -7.171 ns on the one-iteration route (F2); current flow: -17.0 ps, 5 endpoints, at placement (P10), -26.7 ps, 16 endpoints, after the tree and repair (K4), -44.4 ps, 24 endpoints, after the global route stage's last repair (G7) | F2, P10, K4, G7 | not met |
 | setup at placement | WNS no worse than -45 ps | +5.9 ps (P7), -17.0 ps (P10, current flow) | P7, P10 | met |
 | register file read (`rf_read`) | one cycle | -71.3 ps on the one-iteration route (R3); current flow: +34.1 ps at placement, +36.8 ps after the tree and repair | R3, P10, K4 | not met |
-| hold at SS and FF | met | -4.7 ps, 3 endpoints at SS and 6 at FF, on the one-iteration route (F2); current flow: +9.6 ps after repair with 10,177 hold buffers, against 16,169 after K2 | F2, K4 | not met |
+| hold at SS and FF | met | -4.7 ps, 3 endpoints at SS and 6 at FF, on the one-iteration route (F2); current flow: +9.6 ps after repair with 10,177 hold buffers, against 16,169 after K2; -89.6 ps after the global route stage's last repair, which did not repair all (G7) | F2, K4, G7 | not met |
 | clock skew at the registers | about a tenth of the period | 185.3 ps at SS, 112.3 ps at FF on the one-iteration route (R3); port register skew 50.2 ps against sign-off's 45.2 ps, clock slew 65.3 ps against 60 ps at TT on 25 pins (F2); clock balance on K2's tree: 251.2 to 133.2 ps at SS, 152.5 to 80.6 ps at FF with 261 cells (T5); current flow: 170.0 ps at SS, 112.4 ps at FF (K4) | R3, F2, T5, K4 | not met |
 | SRAM clock against its launching registers | SRAM ahead (plan) | 75 to 139 ps after at SS (G3); current flow: from 27 ps ahead to 79 ps after at SS, 10 ps ahead to 89 ps after at FF, banks 1 and 2 the latest (K4) | G3, K4 | not met as planned |
 | lane latency | at most 7 cycles | 6 cycles (`rtl/bfly_lane.sv`, checked by an assertion in every bench run) | B2 | met |
@@ -28,10 +28,10 @@ Run names refer to the table in [runs/index.rst](runs/index.rst). P7 and K1 ran 
 | cells | about 52,000 (estimate) | 97,903 synthesized, 121,362 at global route (G3); current flow: 102,518 placed, 116,100 after the tree and repair | G3, P10, K4 | plan corrected |
 | scan | 16 chains, every flop | 16 chains of 703 or 704 flops, 11,252 flops, flushed in simulation after the tree, after global route and on the routed netlist (17 passed, 0 failed) | V2, V3, F2 | met |
 | no control output unknown after reset | four-state simulation | 22 passed, 0 failed on the netlists after the tree, after global route and on the routed netlist | V2, V3, F2 | met |
-| global route | no overflow | 0 overflow, 32.1% of the tracks (G3); the current flow's first global route had not removed its overflow after 15 extra iterations (G6) | G3, G6 | met on G3, open in the current flow |
+| global route | no overflow | 0 overflow, 32.1% of the tracks (G3); current flow: 0 overflow after the first route (9 extra iterations in G7, 10 in G6b), 44 bins at 85% of capacity or more, all in the denoiser fence (G6b); the stage's last incremental route wrapped its overflow counter and stopped (G7) | G3, G6b, G7 | met on G3, open in the current flow's stage |
 | routing layers | signals M1 to M7 | signals on M2 to M7, clock on M4 to M7 in global route | G3 | met in global route |
 | static IR drop | 3% per rail | VDD 1.62% (11.3 mV), VSS 2.77% (19.4 mV, beside estimate bank 0) at 94.2 mW (TT), supplies fed over their M9 pins; the current flow's straps, which give every bank channel both supplies, are not yet measured | F2 | met, VSS with 0.23 points to spare |
-| DRC, LVS, antennas | clean | router: 68,688 violations after its first iteration; sign-off routing check: 55,631 markers in 40 rule items and 10,156 shorts, no open net; deck: 23 rules, 1,730 markers in 119 of 594 windows; LVS: 2,849 shorts; antennas: the kit has no rules for sign-off, 0 at global route | R3, F2 | not met |
+| DRC, LVS, antennas | clean | router: 68,688 violations after its first iteration (R3); current flow: 46,101 counted at 90% of the first iteration (R5, running); sign-off routing check: 55,631 markers in 40 rule items and 10,156 shorts, no open net; deck: 23 rules, 1,730 markers in 119 of 594 windows; LVS: 2,849 shorts; antennas: the kit has no rules for sign-off, 0 at global route | R3, F2, R5 | not met |
 
 The cell count of the plan (52,000) was an estimate and is corrected by synthesis to about 98,000, with about 13,200 um2 of standard-cell area. The locked ceiling for the synthesized netlist is 156,000 cells. L stays at 2, as the specification plans it and gives the occasion latency for it. At L = 1 an occasion takes about 57,000 cycles (51.5 us), within the 60 us but over the 40,000 cycles that the specification's latency goal states for L = 2, so the size estimate is corrected instead.
 
@@ -41,10 +41,11 @@ Closed: the interface specification, the reference model and its checks, the RTL
 
 Open, in the order of the next work:
 
-- A clean detailed route of the current flow. Its global route did not finish: G6 (on K4 after repair) was still in the router's extra iterations to remove overflow, 15 of 50 after 50 minutes, where G4 had needed 5, and a control with the earlier uniform adjustment (G6b) was no faster. Where the overflow lies has not been read. The global route is to be judged by its usage map (`make grt-usage`) against G4's, where M2 to M7 ran at 62% mean with 14 bins at 85% or more and M2 held 36,812 of R4's 60,750 violations. The route stage now runs the router to the end; at about 100 minutes and 43 GB an iteration at 8 threads, that needs a session of its own with nothing else on the machine ([runs/route-3.rst](runs/route-3.rst), [runs/place-8.rst](runs/place-8.rst)).
-- The register file placed as an array. The trial P9R ([runs/place-rf-1.rst](runs/place-rf-1.rst)) pre-places the file's flops in rows of entries and columns of bits inside the fence (`flow/rf_place.tcl`, not yet part of the flow). On P9's floorplan it took `rf_read` at placement from -11 to +73 ps; on P10's (P11) from +34 to +38 ps, and in both it halved the entry gates' clock nets (159 to 73 um). It is judged at global route before it is adopted.
+- The global route stage. G7 ([runs/route-4.rst](runs/route-4.rst)) routed without overflow, repaired, and routed again in full in the same session; the parasitics after that second route left over a thousand pins unconnected (EST-0026), and the last incremental route wrapped its overflow counter (1,048,442), which stopped the stage without a database. The stage is to route once a session and repair inside an incremental route, the form that passed in G4; a trial of that form (G9) was stopped for memory before its repair ended. With routed wires, the register file's selection nets, which run the file's length, read slews up to 860 ps (2,553 of G9's 3,058 slew violations), so the first repair at global route is mostly electrical.
+- A clean detailed route. R5, the router's iteration 0 on G6b's database (8 threads), had counted 46,101 violations at 90% of the iteration after 77 minutes, at 39.4 GB, and was still running when these figures were written; R1 and R4 had left 68,688 and 60,750 after their first iteration ([runs/route-4.rst](runs/route-4.rst)). The route stage runs in two rounds, the router's iteration 0 saved (`flow/route_first.tcl`) and then the rest from its wires (`flow/route.tcl`), since a route that goes on from its own saved database was tried on the stock gcd example and finished with the same wire length. By the usage of G6b every bin at 85% of capacity or more lies in the denoiser fence, which holds the register file and the two lanes, while the bins beside the bank columns that were G4's hot spots are below 80%.
+- The register file placed as an array. The trial ([runs/place-rf-1.rst](runs/place-rf-1.rst), `flow/rf_place.tcl`, not part of the flow) pre-places the file's flops in rows of entries and columns of bits inside the fence. On P10's floorplan (P11) it halved the entry gates' clock nets (159 to 73 um), and after its tree and repair (K5) kept `rf_read` at +69.9 ps against +36.8 ps with 9,480 hold buffers against 10,177. Its first global route (G8) was still removing overflow at 46 of 50 extra iterations after 3 h 31 min, so it is not adopted as it stands.
 - The clock tree. The balance ([runs/tree-2.rst](runs/tree-2.rst)) halved K2's skew in trial T5, but on P10 (K4) it left 170 ps at SS and 112 ps at FF: a few registers stay 36 ps past the 99th percentile that the balance aims at, and delaying the branches that also carry banks 1 and 2 left those SRAMs up to 79 ps after their earliest launching register. Next: speed up the late leaves, and keep branches that lead to SRAMs out of the branch delay.
-- The timing ECO stage on the routed database, which is not written yet, and a whole sign-off run of a clean route. F2's misses stand in `signoff/pending` (setup, hold, slew, routing, LVS shorts, 23 DRC rules, port register skew, clock slew).
+- The timing ECO stage (`flow/eco.tcl`, `make eco`) is written: extraction, repair at SS and FF, legalisation with unchanged cells locked, the nets of changed cells routed again, antenna repair and fill. It has run on R4's database up to its incremental global route: 430 resizes took setup from -88.3 ps to 0.0 ps by the resizer's own figure, with 824 cells and 1,709 nets changed. Its detailed route, and a whole sign-off run of a clean route, are to come. F2's misses stand in `signoff/pending` (setup, hold, slew, routing, LVS shorts, 23 DRC rules, port register skew, clock slew).
 - Static IR drop: VSS dropped 2.77% against 3% in F2, at the far end of the west bank channel, where the VSS strap overhung the bank halo and got no via stack. The M9 straps now alternate every 5.4 um, so every bank channel holds one of each net; the drop has not been measured on a layout of the current flow.
 - The views in `views/` are W1's, built from R4's database, so the sign-off run's `rebuilt` check fails until they are built again from the final layout. The Liberty views carry only the late clock to output (up to 266 ps later than the earliest output change at SS on R4), so hold at the top's capturing registers must be checked with the block's netlist and extraction ([runs/views-1.rst](runs/views-1.rst)).
 - Gate-level simulations are zero-delay, and the RTL assertions have had no four-state run, since Icarus rejects concurrent assertions.
@@ -59,7 +60,7 @@ It runs `signoff run signoff/adrift_ce.toml --only lock,design,bench,mutants`, t
 
 `make signoff` builds every stage into `build/flow`, builds the integration views (`make views`, checked by `make check-views`; see [doc/integration.rst](doc/integration.rst)) and runs `flow/signoff.sh` (`SIGNOFF_ARGS=--record` passes `--record` to the sign-off command): the sign-off command on `signoff/adrift_ce.toml`, then the project's own checks, which are the floorplan and layout check (`flow/check_floorplan.tcl`, on the final database), the scan shift simulation and its self-test (`tests/scan/scan_shift.py`) and the four-state reset simulation with its self-test (`tests/reset/reset_sim.py`). Read latency and lane latency are checked by the testbench in every run. It takes hours.
 
-Stage targets, each saving a database: `make synth`, `floorplan`, `pdn`, `scan`, `place`, `tree`, `cts`, `grt`, `route` and `gds`, with `BUILD=` for the folder (default `build/flow`) and `THREADS=`. A stage is redone when the checksum of its own inputs changes. `make signoff-early` and `make check-floorplan` check a placed database; `make grt-usage` writes the global route's usage against capacity in 10 um bins (`flow/grt_usage.tcl`) with a summary and a map (`flow/usage_map.py`), by which a placement is judged before detailed routing; `python3 flow/drc_map.py` maps the detailed router's report. `python3 model/make_cases.py` regenerates the test cases in `tests/cases/`.
+Stage targets, each saving a database: `make synth`, `floorplan`, `pdn`, `scan`, `place`, `tree`, `cts`, `grt`, `route` (in two rounds: `8_route_1.odb` after the router's iteration 0, then `8_route.odb`), `eco` (the timing ECO, fill and the final database, netlist and extraction) and `gds`, with `BUILD=` for the folder (default `build/flow`) and `THREADS=`. A stage is redone when the checksum of its own inputs changes. `make signoff-early` and `make check-floorplan` check a placed database; `make grt-usage` writes the global route's usage against capacity in 10 um bins (`flow/grt_usage.tcl`) with a summary and a map (`flow/usage_map.py`), by which a placement is judged before detailed routing; `python3 flow/drc_map.py` maps the detailed router's report. `python3 model/make_cases.py` regenerates the test cases in `tests/cases/`.
 
 ## Tools
 
