@@ -47,12 +47,12 @@ The incremental route ended with a congestion table whose maximum horizontal ove
    Total          7742196       4178176           53.97%            196582 /  1 / 1048442
    [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
 
-The second full route's timing is not a real loss. Its log holds over a thousand EST-0026 warnings (``Missing route to pin hold5440/A in net _00_``, then the message limit), the first of them after the second full route and none after the first: the parasitics estimated after the second full route, in the same session, left pins of routed nets unconnected, and the -514 ps and -123 ps were read from those. The incremental route that followed started from the same state. What the stage needs is one full route a session, with the repairs after it done inside an incremental route; that form passed in G4 with 1,482 nets rerouted. Why the first route reads -296 ps is in the trial G9 below. The worst setup endpoints before each repair were entry clock-gate enables of the register file (``gen_entry[8].gate/icg/ENA``, ``gen_entry[22].gate/icg/ENA``); the worst hold endpoints after the second route were scan inputs of the file's entries (``gen_entry[35].value_q[2]/SI``). On K4's database at placement estimates, the enable path of ``gen_entry[22]`` runs from a lane's ``valid_q`` through about 680 ps of buffers, the write decode and an OR4 to the gate, whose clock pin stands 148 ps before the launching register's (433.5 against 581.9 ps): +7.1 ps.
+Why the second full route read -514 ps and -123 ps with no overflow is not known. Its log holds over a thousand EST-0026 warnings (``Missing route to pin hold5440/A in net _00_``, then the message limit), printed during the route's extra iterations; G4's log holds the same warnings at the same place, and G4 read -38 ps after its second route, so they do not explain it by themselves. Nor is it known what the last incremental route wrapped; it started from the second route's state, where G4's started from one that had read sane figures. The global route stage has to be rerun with the report after each route kept (worst paths, slews, and the nets without routes) before it is changed. Why the first route reads -296 ps is in the trial G9 below. The worst setup endpoints before each repair were entry clock-gate enables of the register file (``gen_entry[8].gate/icg/ENA``, ``gen_entry[22].gate/icg/ENA``); the worst hold endpoints after the second route were scan inputs of the file's entries (``gen_entry[35].value_q[2]/SI``). On K4's database at placement estimates, the enable path of ``gen_entry[22]`` runs from a lane's ``valid_q`` through about 680 ps of buffers, the write decode and an OR4 to the gate, whose clock pin stands 148 ps before the launching register's (433.5 against 581.9 ps): +7.1 ps.
 
 G9: what the first global route's timing is made of
 ---------------------------------------------------
 
-G9 is a trial of the stage in the form above (one full route, then the repairs inside an incremental route), on K4 after repair at 4 threads, with the report after the first route kept; it left out the stage's ``pin_access`` and so is not the stage. Its first route had no overflow (19 min 48 s) and read setup -475.9 ps and hold -116.5 ps. The electrical report holds 3,058 slew violations, 2,553 of them in the register file (the worst 860 ps against 320 ps, at inputs of its read selection such as ``denoiser/file/_20601_/B1``) and most of the rest in the store's read crossbars, and the worst setup path is a read (``read_addr_q[4]`` to ``gen_lane[0].lane/operand_q[19]``, -405.4 ps) with two gates whose outputs take 393 and 369 ps into the file's long nets. So with routed wires on M2 and M3 the file's selection nets, which run the length of the file in this placement, are far slower than the placement's estimate made them, and the first repair after global route is mostly electrical. The trial was stopped in its setup repair when the detailed route R5 beside it needed the memory (R5 at 40.9 GB and 3.7 GB free).
+G9 is a trial of another form of the stage (one full route, then the repairs inside an incremental route, as the stock flow does), on K4 after repair at 4 threads, with the report after the first route kept; it left out the stage's ``pin_access`` and so is not the stage. Its first route had no overflow (19 min 48 s) and read setup -475.9 ps and hold -116.5 ps. The electrical report holds 3,058 slew violations, 2,553 of them in the register file (the worst 860 ps against 320 ps, at inputs of its read selection such as ``denoiser/file/_20601_/B1``) and most of the rest in the store's read crossbars, and the worst setup path is a read (``read_addr_q[4]`` to ``gen_lane[0].lane/operand_q[19]``, -405.4 ps) with two gates whose outputs take 393 and 369 ps into the file's long nets. So with routed wires on M2 and M3 the file's selection nets, which run the length of the file in this placement, are far slower than the placement's estimate made them, and the first repair after global route is mostly electrical. The trial was stopped in its setup repair when the detailed route R5 beside it needed the memory (R5 at 40.9 GB and 3.7 GB free).
 
 G8: P11's first global route did not converge
 ---------------------------------------------
