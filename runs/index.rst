@@ -438,12 +438,12 @@ Each run that decided something is listed here, with a record where there is mor
      - `route-4.rst`
    * - R5
      - ``cc88c76`` (G6b database)
-     - detailed route, first round (iteration 0) at 8 threads: 46,101 violations counted at 90% after 77 minutes, 39.4 GB; running when recorded
+     - detailed route, first round (iteration 0) at 8 threads: 1 h 44 min, peak 42.2 GB; violations in a strip over the register file (x 150 to 180 um) and in the crossbar band
      -
      -
      -
      -
-     - 46,101 at 90%
+     - 68,312
      -
      - `route-4.rst`
    * - B3

@@ -90,4 +90,17 @@ Progress of the iteration as the router printed it (8 threads; pin access took a
    Completing 80% with 46101 violations.   elapsed time = 01:07:34, memory = 38782.59 (MB)
    Completing 90% with 46101 violations.   elapsed time = 01:17:05, memory = 39371.00 (MB)
 
-The router's count at 90% (46,101) is below the 68,688 and 60,750 that R1 and R4 left after their whole first iteration, and its pace up to 90% (77 minutes) is ahead of R1's 101 for the whole iteration; the last tenth, which holds the east of the block, was still running when this record was written. The trial G9 beside it was stopped at 40.9 GB so that the router would not run out of memory.
+   Number of violations = 68312.
+   cpu time = 13:32:40, elapsed time = 01:44:11, memory = 40388.86 (MB), peak = 42183.88 (MB)
+
+R5 left **68,312 violations** after iteration 0, in 1 h 44 min at a peak of 42.2 GB: as many as R1 (68,688) and more than R4 (60,750). The last tenth of the iteration, the east of the block, added 22,211 of them. ``flow/drc_map.py`` on its report (``runs/drc-map-r5.png``; the report holds 46,045 entries, since end-of-line keep-outs, rechecks and shorts stop at 10,000 each and are mapped only in part):
+
+::
+
+   by layer: M2 24137, M3 11501, M4 4748, M5 1951, M6 1356, V4 948, V3 798, V2 308, M1 183
+   busiest bins (x, y in um: count): (160, 120): 660  (150, 120): 596  (160, 110): 575  (160, 80): 561
+                                     (160, 90): 512   (160, 130): 437  (150, 90): 399   (150, 110): 399
+
+The violations stand in a north-south strip at x = 150 to 180 um over the whole height of the denoiser fence, which is where the register file's flops and read selection lie, and at 100 to 300 a bin in the crossbar band (y = 90 to 180 um) across the west; the bank channels and the south-west hold almost none. The global route's hot bins (G6b, x 140 to 200 um, y 70 to 160 um) predicted the strip. So the placement changes cleared the west of the block, and the register file is now what stands between this placement and a clean route: its selection nets' wire, not the fence's cell density (37%), sets the local demand.
+
+The second round (``flow/route.tcl``, the rest of the route from ``8_route_1.odb``) was started at the end of this working session; it tests going on from a saved route at full size, and its result is for the next record.

@@ -31,7 +31,7 @@ Run names refer to the table in [runs/index.rst](runs/index.rst). P7 and K1 ran 
 | global route | no overflow | 0 overflow, 32.1% of the tracks (G3); current flow: 0 overflow after the first route (9 extra iterations in G7, 10 in G6b), 44 bins at 85% of capacity or more, all in the denoiser fence (G6b); the stage's last incremental route wrapped its overflow counter and stopped (G7) | G3, G6b, G7 | met on G3, open in the current flow's stage |
 | routing layers | signals M1 to M7 | signals on M2 to M7, clock on M4 to M7 in global route | G3 | met in global route |
 | static IR drop | 3% per rail | VDD 1.62% (11.3 mV), VSS 2.77% (19.4 mV, beside estimate bank 0) at 94.2 mW (TT), supplies fed over their M9 pins; the current flow's straps, which give every bank channel both supplies, are not yet measured | F2 | met, VSS with 0.23 points to spare |
-| DRC, LVS, antennas | clean | router: 68,688 violations after its first iteration (R3); current flow: 46,101 counted at 90% of the first iteration (R5, running); sign-off routing check: 55,631 markers in 40 rule items and 10,156 shorts, no open net; deck: 23 rules, 1,730 markers in 119 of 594 windows; LVS: 2,849 shorts; antennas: the kit has no rules for sign-off, 0 at global route | R3, F2, R5 | not met |
+| DRC, LVS, antennas | clean | router: 68,688 violations after its first iteration (R3); current flow: 68,312 after the first iteration (R5); sign-off routing check: 55,631 markers in 40 rule items and 10,156 shorts, no open net; deck: 23 rules, 1,730 markers in 119 of 594 windows; LVS: 2,849 shorts; antennas: the kit has no rules for sign-off, 0 at global route | R3, F2, R5 | not met |
 
 The cell count of the plan (52,000) was an estimate and is corrected by synthesis to about 98,000, with about 13,200 um2 of standard-cell area. The locked ceiling for the synthesized netlist is 156,000 cells. L stays at 2, as the specification plans it and gives the occasion latency for it. At L = 1 an occasion takes about 57,000 cycles (51.5 us), within the 60 us but over the 40,000 cycles that the specification's latency goal states for L = 2, so the size estimate is corrected instead.
 
@@ -42,7 +42,7 @@ Closed: the interface specification, the reference model and its checks, the RTL
 Open, in the order of the next work:
 
 - The global route stage. G7 ([runs/route-4.rst](runs/route-4.rst)) routed without overflow and repaired to -41.1 ps, but after its second full route read -513.6 ps and -123.4 ps of hold with no overflow, for reasons not yet known, and its last incremental route wrapped its overflow counter (1,048,442), which stopped the stage without a database. G4 had passed the same sequence. The stage is to be rerun with a report after each route before it is changed; a trial of the stock form, one route and the repairs inside an incremental route (G9), was stopped for memory before its repair ended. With routed wires, the register file's selection nets, which run the file's length, read slews up to 860 ps (2,553 of G9's 3,058 slew violations), so the first repair at global route is mostly electrical.
-- A clean detailed route. R5, the router's iteration 0 on G6b's database (8 threads), had counted 46,101 violations at 90% of the iteration after 77 minutes, at 39.4 GB, and was still running when these figures were written; R1 and R4 had left 68,688 and 60,750 after their first iteration ([runs/route-4.rst](runs/route-4.rst)). The route stage runs in two rounds, the router's iteration 0 saved (`flow/route_first.tcl`) and then the rest from its wires (`flow/route.tcl`), since a route that goes on from its own saved database was tried on the stock gcd example and finished with the same wire length. By the usage of G6b every bin at 85% of capacity or more lies in the denoiser fence, which holds the register file and the two lanes, while the bins beside the bank columns that were G4's hot spots are below 80%.
+- A clean detailed route. R5, the router's iteration 0 on G6b's database (8 threads), left 68,312 violations in 1 h 44 min at a peak of 42.2 GB, as many as R1 (68,688); they stand in a strip over the register file (x 150 to 180 um, the whole fence height) and in the crossbar band, and hardly anywhere else ([runs/route-4.rst](runs/route-4.rst), [runs/drc-map-r5.png](runs/drc-map-r5.png)). The file's selection wiring is therefore the next placement question. The route stage runs in two rounds, the router's iteration 0 saved (`flow/route_first.tcl`) and then the rest from its wires (`flow/route.tcl`), since a route that goes on from its own saved database was tried on the stock gcd example and finished with the same wire length. By the usage of G6b every bin at 85% of capacity or more lies in the denoiser fence, which holds the register file and the two lanes, while the bins beside the bank columns that were G4's hot spots are below 80%.
 - The register file placed as an array. The trial ([runs/place-rf-1.rst](runs/place-rf-1.rst), `flow/rf_place.tcl`, not part of the flow) pre-places the file's flops in rows of entries and columns of bits inside the fence. On P10's floorplan (P11) it halved the entry gates' clock nets (159 to 73 um), and after its tree and repair (K5) kept `rf_read` at +69.9 ps against +36.8 ps with 9,480 hold buffers against 10,177. Its first global route (G8) was still removing overflow at 46 of 50 extra iterations after 3 h 31 min, so it is not adopted as it stands.
 - The clock tree. The balance ([runs/tree-2.rst](runs/tree-2.rst)) halved K2's skew in trial T5, but on P10 (K4) it left 170 ps at SS and 112 ps at FF: a few registers stay 36 ps past the 99th percentile that the balance aims at, and delaying the branches that also carry banks 1 and 2 left those SRAMs up to 79 ps after their earliest launching register. Next: speed up the late leaves, and keep branches that lead to SRAMs out of the branch delay.
 - The timing ECO stage (`flow/eco.tcl`, `make eco`) is written: extraction, repair at SS and FF, legalisation with unchanged cells locked, the nets of changed cells routed again, antenna repair and fill. It has run on R4's database up to its incremental global route: 430 resizes took setup from -88.3 ps to 0.0 ps by the resizer's own figure, with 824 cells and 1,709 nets changed. Its detailed route, and a whole sign-off run of a clean route, are to come. F2's misses stand in `signoff/pending` (setup, hold, slew, routing, LVS shorts, 23 DRC rules, port register skew, clock slew).
