@@ -101,6 +101,6 @@ R5 left **68,312 violations** after iteration 0, in 1 h 44 min at a peak of 42.2
    busiest bins (x, y in um: count): (160, 120): 660  (150, 120): 596  (160, 110): 575  (160, 80): 561
                                      (160, 90): 512   (160, 130): 437  (150, 90): 399   (150, 110): 399
 
-The violations stand in a north-south strip at x = 150 to 180 um over the whole height of the denoiser fence, which is where the register file's flops and read selection lie, and at 100 to 300 a bin in the crossbar band (y = 90 to 180 um) across the west; the bank channels and the south-west hold almost none. The global route's hot bins (G6b, x 140 to 200 um, y 70 to 160 um) predicted the strip. So the placement changes cleared the west of the block, and the register file is now what stands between this placement and a clean route: its selection nets' wire, not the fence's cell density (37%), sets the local demand.
+The violations are densest in a north-south strip at x = 150 to 180 um over the whole height of the denoiser fence, which is where the register file's flops and read selection lie; the rest of the fence holds 50 to 200 a bin, the crossbar band (y = 90 to 180 um) across the west 100 to 300, and the bank columns and the south-west almost none. The global route's hot bins (G6b, x 140 to 200 um, y 70 to 160 um) predicted the strip. So the placement changes cleared the west of the block, and the register file is now what stands between this placement and a clean route: its selection nets' wire, not the fence's cell density (37%), sets the local demand.
 
 The second round (``flow/route.tcl``, the rest of the route from ``8_route_1.odb``) was started at the end of this working session; it tests going on from a saved route at full size, and its result is for the next record.

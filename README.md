@@ -42,7 +42,7 @@ Closed: the interface specification, the reference model and its checks, the RTL
 Open, in the order of the next work:
 
 - The global route stage. G7 ([runs/route-4.rst](runs/route-4.rst)) routed without overflow and repaired to -41.1 ps, but after its second full route read -513.6 ps and -123.4 ps of hold with no overflow, for reasons not yet known, and its last incremental route wrapped its overflow counter (1,048,442), which stopped the stage without a database. G4 had passed the same sequence. The stage is to be rerun with a report after each route before it is changed; a trial of the stock form, one route and the repairs inside an incremental route (G9), was stopped for memory before its repair ended. With routed wires, the register file's selection nets, which run the file's length, read slews up to 860 ps (2,553 of G9's 3,058 slew violations), so the first repair at global route is mostly electrical.
-- A clean detailed route. R5, the router's iteration 0 on G6b's database (8 threads), left 68,312 violations in 1 h 44 min at a peak of 42.2 GB, as many as R1 (68,688); they stand in a strip over the register file (x 150 to 180 um, the whole fence height) and in the crossbar band, and hardly anywhere else ([runs/route-4.rst](runs/route-4.rst), [runs/drc-map-r5.png](runs/drc-map-r5.png)). The file's selection wiring is therefore the next placement question. The route stage runs in two rounds, the router's iteration 0 saved (`flow/route_first.tcl`) and then the rest from its wires (`flow/route.tcl`), since a route that goes on from its own saved database was tried on the stock gcd example and finished with the same wire length. By the usage of G6b every bin at 85% of capacity or more lies in the denoiser fence, which holds the register file and the two lanes, while the bins beside the bank columns that were G4's hot spots are below 80%.
+- A clean detailed route. R5, the router's iteration 0 on G6b's database (8 threads), left 68,312 violations in 1 h 44 min at a peak of 42.2 GB, as many as R1 (68,688); they are densest in a strip over the register file (x 150 to 180 um, the whole fence height), with 50 to 200 a 10 um bin over the rest of the denoiser fence and 100 to 300 in the crossbar band, while the bank columns and the south-west hold almost none ([runs/route-4.rst](runs/route-4.rst), [runs/drc-map-r5.png](runs/drc-map-r5.png)). The file's selection wiring is therefore the next placement question. The route stage runs in two rounds, the router's iteration 0 saved (`flow/route_first.tcl`) and then the rest from its wires (`flow/route.tcl`), since a route that goes on from its own saved database was tried on the stock gcd example and finished with the same wire length. By the usage of G6b every bin at 85% of capacity or more lies in the denoiser fence, which holds the register file and the two lanes, while the bins beside the bank columns that were G4's hot spots are below 80%.
 - The register file placed as an array. The trial ([runs/place-rf-1.rst](runs/place-rf-1.rst), `flow/rf_place.tcl`, not part of the flow) pre-places the file's flops in rows of entries and columns of bits inside the fence. On P10's floorplan (P11) it halved the entry gates' clock nets (159 to 73 um), and after its tree and repair (K5) kept `rf_read` at +69.9 ps against +36.8 ps with 9,480 hold buffers against 10,177. Its first global route (G8) was still removing overflow at 46 of 50 extra iterations after 3 h 31 min, so it is not adopted as it stands.
 - The clock tree. The balance ([runs/tree-2.rst](runs/tree-2.rst)) halved K2's skew in trial T5, but on P10 (K4) it left 170 ps at SS and 112 ps at FF: a few registers stay 36 ps past the 99th percentile that the balance aims at, and delaying the branches that also carry banks 1 and 2 left those SRAMs up to 79 ps after their earliest launching register. Next: speed up the late leaves, and keep branches that lead to SRAMs out of the branch delay.
 - The timing ECO stage (`flow/eco.tcl`, `make eco`) is written: extraction, repair at SS and FF, legalisation with unchanged cells locked, the nets of changed cells routed again, antenna repair and fill. It has run on R4's database up to its incremental global route: 430 resizes took setup from -88.3 ps to 0.0 ps by the resizer's own figure, with 824 cells and 1,709 nets changed. Its detailed route, and a whole sign-off run of a clean route, are to come. F2's misses stand in `signoff/pending` (setup, hold, slew, routing, LVS shorts, 23 DRC rules, port register skew, clock slew).
