@@ -36,7 +36,7 @@ $(eval $(call stamp,synth,$(RTL) design.json flow/config.mk constraints/adrift_c
 $(eval $(call stamp,floorplan,flow/floorplan.tcl $(COMMON)))
 $(eval $(call stamp,pdn,flow/pdn.tcl $(COMMON)))
 $(eval $(call stamp,scan,flow/scan.tcl $(COMMON)))
-$(eval $(call stamp,place,flow/place.tcl flow/stitch.tcl flow/report.tcl $(COMMON)))
+$(eval $(call stamp,place,flow/place.tcl flow/rf_place.tcl flow/stitch.tcl flow/report.tcl $(COMMON)))
 $(eval $(call stamp,tree,flow/cts.tcl flow/clock_balance.tcl flow/clock_report.tcl flow/report.tcl $(COMMON)))
 $(eval $(call stamp,cts,flow/cts_repair.tcl flow/clock_report.tcl flow/report.tcl $(COMMON)))
 $(eval $(call stamp,grt,flow/grt.tcl flow/clock_report.tcl flow/report.tcl $(COMMON)))

@@ -10,6 +10,19 @@ link_design adrift_ce
 read_constraints
 source $platform_dir/setRC.tcl
 
+# Synthesis buffers are removed, and repair after global placement buffers each net by where its
+# loads lie. Kept, the 11,247 buffers that synthesis had spread over the register file's selection
+# and write-data nets summed to 157,000 um of the file's 249,000 um of half-perimeter wire length on
+# the placed array (P12); removed, the file's nets summed to 108,000 um (P13).
+set buffers 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match BUF* [[$inst getMaster] getName]]} {
+    incr buffers
+  }
+}
+remove_buffers
+puts "floorplan: $buffers buffers from synthesis removed"
+
 set db [ord::get_db]
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]

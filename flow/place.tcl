@@ -33,7 +33,13 @@ puts [format "place: free rows %.0f um2, cells %.0f um2 (%.0f um2 padded), targe
 # Timing-driven global placement is left off because its rebuffering ran for over an hour on this
 # netlist, against 12 minutes without it.
 # Congestion inflation may not raise any region above 80%, so that the register file stays routable.
+# The register file is pre-placed as an array of entries in rows and bits in columns
+# (flow/rf_place.tcl), and released once the global placer has placed the rest around it.
+source flow/rf_place.tcl
 global_placement -density $density -routability_driven -routability_max_density 0.8 -pad_left 1 -pad_right 1
+foreach inst $array_cells {
+  $inst setPlacementStatus PLACED
+}
 source flow/stitch.tcl
 
 # electrical repair

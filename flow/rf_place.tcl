@@ -1,3 +1,10 @@
+# Register-file array, sourced by flow/place.tcl before global placement.
+# The file's 2,048 flops stand in rows of entries (entry 0 at the south) and columns of bits inside
+# the denoiser fence, each entry's clock gate at the middle of its row, and the lanes' operand
+# registers at the heads of the columns: lane 0 (read ports 0 and 1) on the north edge, lane 1 on
+# the south. The RTL builds each read selection as a tree over consecutive entries, so every level
+# of it reads neighbouring rows. The cells placed here are FIRM during global placement, and
+# flow/place.tcl sets them PLACED after it, so that repair and legalisation may move them.
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set region [$block findRegion denoise]

@@ -19,25 +19,39 @@ module regfile #(
     read_addr_q <= read_addr;
   end
 
+  // Each port's 64-way selection is a tree over consecutive entries: four entries, then sixteen,
+  // then all 64. The kept nets hold synthesis to that tree, so that a file placed as rows of entries
+  // in index order reads every level from neighbouring rows. Without them synthesis paired entries
+  // at random: on the placed array of P11, 2,934 first-level read gates joined 1,048 different pairs
+  // of entries, up to the file's height apart, and the file's nets summed to 376,000 um of
+  // half-perimeter wire length.
   for (genvar port = 0; port < READ_PORTS; port++) begin : gen_read
-    logic [63:0] select;
-    logic [31:0] data;
+    (* keep *) logic [63:0] select;
+    (* keep *) logic [15:0][31:0] quad;
+    (* keep *) logic [3:0][31:0] sixteen;
 
     assign select = 64'd1 << read_addr_q[port];
 
-    always_comb begin
-      data = '0;
-      for (int index = 0; index < 64; index++) begin
-        data = data | ({32{select[index]}} & entry[index]);
-      end
+    for (genvar group = 0; group < 16; group++) begin : gen_quad
+      assign quad[group] = ({32{select[4 * group]}} & entry[4 * group])
+                         | ({32{select[4 * group + 1]}} & entry[4 * group + 1])
+                         | ({32{select[4 * group + 2]}} & entry[4 * group + 2])
+                         | ({32{select[4 * group + 3]}} & entry[4 * group + 3]);
     end
 
-    assign read_data[port] = data;
+    for (genvar group = 0; group < 4; group++) begin : gen_sixteen
+      assign sixteen[group] = quad[4 * group] | quad[4 * group + 1] | quad[4 * group + 2]
+                            | quad[4 * group + 3];
+    end
+
+    assign read_data[port] = sixteen[0] | sixteen[1] | sixteen[2] | sixteen[3];
   end
 
   // entries
+  // An entry's write hits are kept, so that its write selection is built from them beside its flops
+  // rather than from the write addresses.
   for (genvar index = 0; index < 64; index++) begin : gen_entry
-    logic [WRITE_PORTS-1:0] hit;
+    (* keep *) logic [WRITE_PORTS-1:0] hit;
     logic [31:0] next_value;
     logic gated_clk;
     logic [31:0] value_q;
