@@ -506,5 +506,35 @@ Each run that decided something is listed here, with a record where there is mor
      -
      -
      - `dft-1.rst`
+   * - B4
+     - ``c25c56e``
+     - function: design, bench, coverage and mutants on the register file's tree RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     - `place-9.rst`
+   * - P12q
+     - ``c25c56e`` RTL, placement with the array, synthesis buffers kept
+     - placement without timing repair, 4 threads; file nets 249,102 um
+     -
+     -
+     -
+     -
+     -
+     - 28,425
+     - `place-9.rst`
+   * - P13q
+     - ``c25c56e``
+     - placement without timing repair, 4 threads; file nets 108,351 um, all signal nets 1,140,608 um
+     -
+     -
+     -
+     -
+     -
+     - 28,387
+     - `place-9.rst`
 
 Areas count standard cells and macros (14,029 um2 of macros). The DRC column gives the detailed router's own violation count.
