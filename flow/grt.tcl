@@ -18,24 +18,18 @@ global_route -congestion_report_file $build_dir/reports/7_grt_congestion.rpt -co
 estimate_parasitics -global_routing
 report_worst_slack -max > $build_dir/reports/7_grt_before_repair.rpt
 report_worst_slack -min >> $build_dir/reports/7_grt_before_repair.rpt
+# The first route is saved, so that the placement can be judged by its usage map
+# (flow/grt_usage.tcl with DATABASE set to this file) while repair runs.
+write_db $build_dir/7_grt_first.odb
 
 # repair against the routes
-# After the first repair the whole design is routed again: the incremental route could not clear
-# the overflow that 493 repair buffers brought, where a full route with its extra iterations had.
-repair_design
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10
-join_fence
-detailed_placement -max_displacement $legal_reach
-global_route -congestion_report_file $build_dir/reports/7_grt_congestion_repair.rpt -congestion_iterations 50 -verbose
-estimate_parasitics -global_routing
-report_worst_slack -max > $build_dir/reports/7_grt_before_final_repair.rpt
-report_worst_slack -min >> $build_dir/reports/7_grt_before_final_repair.rpt
-
-# The last repair is routed incrementally, so that the parasitics it was judged on stay under
-# every net it did not touch. A full route after the last repair left slews that no repair saw
-# (a read capture register driving 35 fF at 460 ps). Overflow left here is printed by the router
-# and goes to the detailed router.
+# One full route, then every repair inside an incremental route, so that the nets that the repair
+# did not touch keep the routes it was judged on. The earlier form routed the whole design a second
+# time after a first repair: on K4 (G7) that second route read -513.6 ps where the repair had left
+# -41.1 ps, and the incremental route after it wrapped its overflow counter (1,048,442) and stopped
+# the stage. In this form (G10, on the same database) repair took setup from -295.8 to -72.5 ps and
+# hold to +1.5 ps, and the incremental route ended with 2 overflowing edges. Overflow left here is
+# printed by the router and goes to the detailed router.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5

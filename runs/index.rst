@@ -536,5 +536,15 @@ Each run that decided something is listed here, with a record where there is mor
      -
      - 28,387
      - `place-9.rst`
+   * - G10
+     - ``cc88c76`` (K4 database), trial of the stage's stock form
+     - global route, repairs inside an incremental route, 8 threads, 2 h 5 min; stopped by GRT-0116 at the end (2 overflowing edges, no ``-allow_congestion``); figures after hold repair
+     - -72.5
+     - -390
+     - +1.5
+     - 2
+     -
+     -
+     - `grt-3.rst`
 
 Areas count standard cells and macros (14,029 um2 of macros). The DRC column gives the detailed router's own violation count.
