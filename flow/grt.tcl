@@ -33,6 +33,9 @@ write_db $build_dir/7_grt_first.odb
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
+# Setup repair removes and resizes buffers without checking slew: in G10 it left 24 slew violations
+# (up to 584 ps against 320 ps) where repair_design had left none, so the electrical repair runs again.
+repair_design
 repair_timing -hold -hold_margin 10
 join_fence
 detailed_placement -max_displacement $legal_reach
