@@ -195,7 +195,7 @@ Timing budgets
    * - SRAM access
      - address and data registers beside the bank pins, read data captured beside the bank
 
-The register file read is the widest path. Each read port is a 64-way selection over 32 bits and fans out into the twiddle multipliers, so the file and the two lanes are placed as one cluster.
+The register file read is the widest path. Each read port is a 64-way selection over 32 bits and fans out into the twiddle multipliers, so the file and the two lanes are placed as one cluster. Each selection is built as a tree over consecutive entries (four, then sixteen, then all 64), and the file is placed as an array of entries in rows and bits in columns, so that every level of the tree reads neighbouring rows and each entry's clock gate, read selects and write hits run along one row.
 
 Floorplan
 ---------
@@ -265,7 +265,7 @@ The static IR drop is held to 3% of the supply on each rail, at the workload's p
 RTL freeze
 ----------
 
-The RTL and the outline are frozen at commit ``5a00112``, after the two crossbar changes that placement called for. From there on an RTL change needs a reason from a report, a review or a failing test, and its record in ``runs/``.
+The RTL and the outline are frozen at commit ``5a00112``, after the two crossbar changes that placement called for. From there on an RTL change needs a reason from a report, a review or a failing test, and its record in ``runs/``. One such change since: the register file's read selections written as kept trees over consecutive entries (commit ``c25c56e``, record ``place-9.rst``), because synthesis had paired entries at random and the file's nets took 423,000 um of half-perimeter wire length on P10.
 
 Sign-off
 --------

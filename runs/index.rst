@@ -546,5 +546,25 @@ Each run that decided something is listed here, with a record where there is mor
      -
      -
      - `grt-3.rst`
+   * - P13
+     - ``c25c56e``
+     - placement with timing repair, 8 threads, 68 min from the floorplan; 103,034 cells, signal nets 1,175,707 um
+     - -23.9
+     - -102
+     - +11.5 (ideal clock)
+     -
+     -
+     - 28,592
+     - `place-9.rst`
+   * - K6
+     - ``d62dcca`` (P13 database)
+     - clock tree, balance and repair, 8 threads; register skew 141.5 ps at SS, 92.1 ps at FF; 10,124 hold buffers
+     - -46.0
+     - -1,631
+     - +9.9
+     -
+     -
+     - 29,943
+     - `place-9.rst`
 
 Areas count standard cells and macros (14,029 um2 of macros). The DRC column gives the detailed router's own violation count.

@@ -63,9 +63,47 @@ Run details
 
 - P12q: synthesis of this commit's RTL (``make synth``, 4 threads), the flow's floorplan, grid and scan, then the placement stage with ``flow/rf_place.tcl`` added, ``PLACE_TIMING=0``, 4 threads. 109,351 placed cells, 14,396 um2, 50.4%.
 - P13q: the same synthesis, with this commit's floorplan (buffers removed) and placement, ``PLACE_TIMING=0``, 4 threads, 28 minutes. 101,417 placed cells, 14,358 um2, 50.4%. On its database ``signoff run --early`` passed (lock, placement, exceptions, constrained, sdc: 5 passed) and ``flow/check_floorplan.tcl`` passed 92 checks, 0 failed, with 16 chains of 703 or 704 flops and 0.0% SLVT.
-- Whether the shorter wiring lowers the global route's usage over the file is judged at global route on P13, the placement stage of this commit with timing repair.
+- P13: ``make place`` of this commit (synthesis reused from P12, whose RTL and settings are the same), 8 threads, 68 minutes from the floorplan. Setup -23.9 ps on 10 endpoints (TNS -101.7 ps), ``rf_read`` +25.8 ps, hold +11.5 ps (ideal clock), 103,034 cells, 14,563 um2, 50.7%, SLVT 5.9%. Its signal nets sum to 1,175,707 um (file 107,703 um, lanes 81,638 um, despreader 65,221 um, estimate store 586,999 um), 22% less than P10's, whose placement gave -17.0 ps, ``rf_read`` +34.1 ps and 102,518 cells.
 
 Function run B4
 ---------------
 
 On this commit's RTL: ``signoff run --only design,bench`` passed 14 and 14 items (occasion of 32 ports and four antennas in 30,753 cycles, as in B2), and ``--only coverage,mutants`` passed: lines 792 of 792, branches 412 of 412, mutants 30 of 30 in the general set and 19 of 20 in the control set, the survivor being the reset value of ``smoothing.band_valid_q`` as in B2 and B3, which ``tests/formal/band_valid_reset.py`` proves unobservable.
+
+Tree K6
+-------
+
+The flow's tree stage (``flow/cts.tcl`` with its balance) and repair stage (``flow/cts_repair.tcl``) on P13, ``make grt`` of ``d62dcca``, 8 threads. Against K4, the same stages on P10 (``flow/clock_report.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - K4 (P10)
+     - K6 (P13)
+   * - register insertion at SS: earliest, mean, latest; skew
+     - 439.1, 553.2, 609.1 ps; 170.0 ps
+     - 459.4, 560.1, 600.9 ps; 141.5 ps
+   * - register skew at FF
+     - 112.4 ps
+     - 92.1 ps
+   * - registers' late arrivals at SS before the balance
+     -
+     - 523.1 to 600.9 ps (the balance delayed no leaf)
+   * - SRAM clock pin against its earliest launching register at SS
+     - -26.5 to +79.2 ps
+     - -20.0 to +63.8 ps (banks 0 and 1 the latest)
+   * - after repair: setup WNS, endpoints, TNS
+     - -26.7 ps, 16, -191 ps
+     - -46.0 ps, 81, -1,631 ps
+   * - ``rf_read`` WNS
+     - +36.8 ps
+     - +14.0 ps
+   * - hold WNS, hold buffers
+     - +9.6 ps, 10,177
+     - +9.9 ps, 10,124
+   * - cells, cell area
+     - 116,100, 15,538 um2
+     - 116,857, 15,914 um2
+
+The array's entry gates each drive one row, and the register skew falls by 29 ps at SS and 20 ps at FF. Hold repair still adds 10,124 buffers, so the skew is not what drives them. Setup after repair is worse than K4's: the worst paths are lane 0's ``window_q`` to ``chunk_q`` (-46.0 ps) and smoothing's ``present_q[3]`` to the band sums ``value_q[30]`` (-45.5 to -44.1 ps), none in the file; the five worst ``rf_read`` paths keep +14.0 to +26.7 ps.

@@ -4,7 +4,7 @@ Adrift-CE is the CSI-RS channel estimator of an NR handset modem, implemented as
 
 <img src="runs/route.png" width="320" alt="layout after one router iteration and fill (R3): eight estimate banks in two columns on the west, result SRAM in the north-east, denoiser between them">
 
-The design is **not signed off**. The RTL and the outline are frozen at commit `5a00112`. The whole sign-off run F2 of both modes read the R3 layout (one router iteration on the P7 placement): `SIGNOFF FAIL adrift_ce (not signed off): 22 passed; failed: record; open: routing, drc, lvs, slack, clocks, electrical`, with every miss listed in `signoff/pending`. Those misses gather where the router did not finish, which traced back to a placement that packed the band and the denoiser and left two fifths of the core empty, and to a clock tree with 164 to 289 ps of skew at SS, for which hold repair added 16,000 buffers. The flow has since been reworked at those causes (commit `ab13c15`): a placement density derived from the free rows, strips beside the SRAM pin edges cut from the rows, the denoiser fence at full height and a despreader fence in the band, M9 straps that give every bank channel both supplies, a clock balance after the tree, global-route layer adjustments from the router's violations by layer, and a route stage that runs the router to the end. P10 is that flow's placement, K4 its tree. Its first global route has no overflow (G6b and G7), but the global route stage as written stopped in its last incremental route (G7, [runs/route-4.rst](runs/route-4.rst)), and the first detailed-route round (R5) ran on G6b's database, which has no global-route repairs. No layout of the current flow is routed to the end, so F2's sign-off figures stand.
+The design is **not signed off**. The outline is frozen with the RTL of commit `5a00112`; the RTL has changed once since, with its reason from the layout (commit `c25c56e`: the register file's read selections written as trees over consecutive entries, [runs/place-9.rst](runs/place-9.rst)). The whole sign-off run F2 of both modes read the R3 layout (one router iteration on the P7 placement): `SIGNOFF FAIL adrift_ce (not signed off): 22 passed; failed: record; open: routing, drc, lvs, slack, clocks, electrical`, with every miss listed in `signoff/pending`. Those misses gather where the router did not finish. The flow has since been reworked at their causes: a placement density derived from the free rows, strips beside the SRAM pin edges cut from the rows, fences for the denoiser and the despreader, M9 straps that give every bank channel both supplies and a clock balance after the tree (commit `ab13c15`); then, since the register file's wiring filled the denoiser fence (up to 92% of the global router's capacity in G6b, and the densest violations of the first router iteration R5), the file's read trees kept over consecutive entries, the synthesis buffers removed before placement and the file placed as an array of entries and bits, which cut its placed nets from 423,000 um (P10) to 108,000 um (P13) and all signal nets by 22% (commit `c25c56e`); and a global route stage in the stock form, one route and the repairs inside an incremental route, which ran to its end on K4 (G10, [runs/grt-3.rst](runs/grt-3.rst)) where the earlier form had stopped (G7). P13 is the current flow's placement and K6 its tree. No layout of the current flow is routed to the end, so F2's sign-off figures stand.
 
 ## Targets and results
 
@@ -12,20 +12,20 @@ Run names refer to the table in [runs/index.rst](runs/index.rst). P7 and K1 ran 
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| clock, setup at SS, 5% OCV, 27 ps uncertainty | 904.2 ps, WNS >= 0 | -108.1 ps, 240 endpoints, TNS -7.171 ns on the one-iteration route (F2); current flow: -17.0 ps, 5 endpoints, at placement (P10), -26.7 ps, 16 endpoints, after the tree and repair (K4), -44.4 ps, 24 endpoints, after the global route stage's last repair (G7) | F2, P10, K4, G7 | not met |
-| setup at placement | WNS no worse than -45 ps | +5.9 ps (P7), -17.0 ps (P10, current flow) | P7, P10 | met |
-| register file read (`rf_read`) | one cycle | -71.3 ps on the one-iteration route (R3); current flow: +34.1 ps at placement, +36.8 ps after the tree and repair | R3, P10, K4 | not met |
-| hold at SS and FF | met | -4.7 ps, 3 endpoints at SS and 6 at FF, on the one-iteration route (F2); current flow: +9.6 ps after repair with 10,177 hold buffers, against 16,169 after K2; -89.6 ps after the global route stage's last repair, which did not repair all (G7) | F2, K4, G7 | not met |
-| clock skew at the registers | about a tenth of the period | 185.3 ps at SS, 112.3 ps at FF on the one-iteration route (R3); port register skew 50.2 ps against sign-off's 45.2 ps, clock slew 65.3 ps against 60 ps at TT on 25 pins (F2); clock balance on K2's tree: 251.2 to 133.2 ps at SS, 152.5 to 80.6 ps at FF with 261 cells (T5); current flow: 170.0 ps at SS, 112.4 ps at FF (K4) | R3, F2, T5, K4 | not met |
-| SRAM clock against its launching registers | SRAM ahead (plan) | 75 to 139 ps after at SS (G3); current flow: from 27 ps ahead to 79 ps after at SS, 10 ps ahead to 89 ps after at FF, banks 1 and 2 the latest (K4) | G3, K4 | not met as planned |
+| clock, setup at SS, 5% OCV, 27 ps uncertainty | 904.2 ps, WNS >= 0 | -108.1 ps, 240 endpoints, TNS -7.171 ns on the one-iteration route (F2); current flow: -23.9 ps, 10 endpoints, at placement (P13), -46.0 ps, 81 endpoints, TNS -1.631 ns, after the tree and repair (K6); the global route stage's form on K4: -72.5 ps after its repairs (G10) | F2, P13, K6, G10 | not met |
+| setup at placement | WNS no worse than -45 ps | +5.9 ps (P7), -23.9 ps (P13, current flow) | P7, P13 | met |
+| register file read (`rf_read`) | one cycle | -71.3 ps on the one-iteration route (R3); current flow: +25.8 ps at placement (P13), +14.0 ps after the tree and repair (K6) | R3, P13, K6 | not met (no route) |
+| hold at SS and FF | met | -4.7 ps, 3 endpoints at SS and 6 at FF, on the one-iteration route (F2); current flow: +9.9 ps after repair with 10,124 hold buffers (K6), against 16,169 after K2; +1.5 ps after the global route stage's repairs on K4 (G10) | F2, K6, G10 | not met |
+| clock skew at the registers | about a tenth of the period | 185.3 ps at SS, 112.3 ps at FF on the one-iteration route (R3); port register skew 50.2 ps against sign-off's 45.2 ps, clock slew 65.3 ps against 60 ps at TT on 25 pins (F2); current flow: 141.5 ps at SS, 92.1 ps at FF with the file placed as an array (K6), against 170.0 and 112.4 ps on P10 (K4); K4's grew to 225.7 ps at SS with routed clock wires (G10) | R3, F2, K4, K6, G10 | not met |
+| SRAM clock against its launching registers | SRAM ahead (plan) | 75 to 139 ps after at SS (G3); current flow: from 20.0 ps ahead to 63.8 ps after at SS, 29.4 ps ahead to 85.2 ps after at FF, banks 0 and 1 the latest (K6) | G3, K6 | not met as planned |
 | lane latency | at most 7 cycles | 6 cycles (`rtl/bfly_lane.sv`, checked by an assertion in every bench run) | B2 | met |
 | read latency | at most 4 cycles | 3 cycles, checked on every read in every bench run | B2 | met |
 | occasion latency, 32 ports, four antennas | 40,000 cycles and 60 us | 30,753 cycles, 27.8 us | B2 | met |
 | coverage | 90% of lines and branches | 100% and 100% | B2 | met |
 | mutants | at their bars | 100% of the general set, 95% of the control set; the survivor (reset value of `band_valid_q`) proved unobservable at smoothing's ports by `tests/formal/band_valid_reset.py` | B2, B3 | met |
-| utilisation and outline | 48% in a 1.25:1 rectangle | 48.1% of a 213.408 x 265.680 um core (1.245:1) at the floorplan, 52.7% on the routed layout (F2); 50.1% after placement in the current flow (P10) | F2, P10 | met at the floorplan |
-| SLVT share | at most 28% of cells | 3.7% at global route (G3); 6.4% after placement in the current flow (P10) | G3, P10 | met |
-| cells | about 52,000 (estimate) | 97,903 synthesized, 121,362 at global route (G3); current flow: 102,518 placed, 116,100 after the tree and repair | G3, P10, K4 | plan corrected |
+| utilisation and outline | 48% in a 1.25:1 rectangle | 48.1% of a 213.408 x 265.680 um core (1.245:1) at the floorplan, 52.7% on the routed layout (F2); 50.7% after placement in the current flow (P13) | F2, P13 | met at the floorplan |
+| SLVT share | at most 28% of cells | 3.7% at global route (G3); 5.9% after placement and 6.7% after the tree and repair in the current flow (P13, K6) | G3, P13, K6 | met |
+| cells | about 52,000 (estimate) | 97,903 synthesized at `5a00112`, 121,362 at global route (G3); current flow: 106,020 synthesized with the register file's kept trees (`c25c56e`), 103,034 placed once the synthesis buffers are removed and placement has buffered again (P13), 116,857 after the tree and repair (K6) | G3, P13, K6 | plan corrected |
 | scan | 16 chains, every flop | 16 chains of 703 or 704 flops, 11,252 flops, flushed in simulation after the tree, after global route and on the routed netlist (17 passed, 0 failed) | V2, V3, F2 | met |
 | no control output unknown after reset | four-state simulation | 22 passed, 0 failed on the netlists after the tree, after global route and on the routed netlist | V2, V3, F2 | met |
 | global route | no overflow | 0 overflow, 32.1% of the tracks (G3); current flow: 0 overflow after the first route (9 extra iterations in G7, 10 in G6b), 44 bins at 85% of capacity or more, all in the denoiser fence (G6b); the stage's last incremental route wrapped its overflow counter and stopped (G7) | G3, G6b, G7 | met on G3, open in the current flow's stage |
