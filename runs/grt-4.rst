@@ -55,3 +55,31 @@ First route
      - -52.2 ps
 
 The usage map is ``grt-usage-g11.png`` (``grt-usage-g6b.png`` for G6b; both white at 50% and below, full red at 90% and above). The denoiser fence, which held every bin at 85% or more in G6b, now runs at 50 to 60%. The fullest bins lie at the band's east end and north of it, beside the despreader's fence and the second bank column (x 100 to 120 um, y 160 to 200 um, 75 to 83%), and along the rows beside the banks' pin edges at y 80 and 180 um (up to 79%).
+
+Router round R6
+---------------
+
+R6 is the route stage's first round (``flow/route_first.tcl``, the router's iteration 0, 8 threads) on G11's first route, which has no global-route repairs, so that it compares with R5, the same round on G6b's first route. G11's repairs ran beside it with a memory guard that would have stopped them below 3 GB free; it did not fire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R5 (G6b, P10)
+     - R6 (G11, P13)
+   * - violations after iteration 0
+     - 68,312
+     - 44,399
+   * - time of iteration 0; peak memory
+     - 1 h 44 min; 42.2 GB
+     - 57 min; 38.6 GB
+   * - counted at 30%, 60%, 80% of the iteration
+     - 16,524; 32,750; 46,101
+     - 9,924; 19,920; 28,218
+   * - on M2, M3, M4, M5 (``flow/drc_map.py``)
+     - 24,137; 11,501; 4,748; 1,951
+     - 22,489; 6,396; 2,039; 427
+
+The router's report keeps at most 10,000 markers of a type, so the map (``drc-map-r6.png``, against ``drc-map-r5.png``) holds 32,797 of the 44,399, with M2's end-of-line keep-outs capped. The wiring that came off the fence shows above M2: M3 to M5 hold 44 to 78% fewer violations than in R5. M2 does not: 22,489 against 24,137, most of them end-of-line keep-outs, shorts and spacing at cell pins, and 760 of the 799 violations that name a cell name a scan flop (SDFHx1). Their densest bins (150 to 250 a 10 um bin) lie over the register-file array (x 120 to 200 um, y 40 to 130 um), where the 2,048 flops stand in rows of 32, one flop row every five cell rows; the crossbar band and the despreader hold 50 to 150 a bin, the bank columns almost none.
+
+So the placement change took the router's first iteration from 1 h 44 min to 57 min and its violations by a third; what remains is pin access on M2, densest among the array's flop rows, and this round alone does not show whether the router can finish in about four hours. The next round goes on from G11's repaired database, not from this one.

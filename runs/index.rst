@@ -566,5 +566,25 @@ Each run that decided something is listed here, with a record where there is mor
      -
      - 29,943
      - `place-9.rst`
+   * - G11 first route
+     - ``d62dcca`` (K6 database)
+     - global route stage's first route, 8 threads: 3 extra iterations, 28.7% of the tracks, 1,493,393 um; 1 bin at 85% or more; figures before repair
+     - -120.7
+     -
+     - -52.2
+     - 0
+     -
+     -
+     - `grt-4.rst`
+   * - R6
+     - ``d62dcca`` (G11's first route)
+     - detailed route, first round (iteration 0) at 8 threads: 57 min, peak 38.6 GB; densest over the register-file array, mostly M2 pin access
+     -
+     -
+     -
+     -
+     - 44,399
+     -
+     - `grt-4.rst`
 
 Areas count standard cells and macros (14,029 um2 of macros). The DRC column gives the detailed router's own violation count.

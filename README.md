@@ -31,7 +31,7 @@ Run names refer to the table in [runs/index.rst](runs/index.rst). P7 and K1 ran 
 | global route | no overflow | 0 overflow, 32.1% of the tracks (G3); current flow: first route 0 overflow after 3 extra iterations, 28.7% of the tracks, 1,493,393 um, mean usage of M2 to M7 57.2% with 1 bin at 85% of capacity or more, against 66.9% and 44 bins on P10 (G11, G6b, [runs/grt-4.rst](runs/grt-4.rst)); the stage's form ran to its end on K4 with 2 overflowing edges after its repairs (G10) | G3, G6b, G10, G11 | met on G3; the current stage on P13 not yet ended |
 | routing layers | signals M1 to M7 | signals on M2 to M7, clock on M4 to M7 in global route | G3 | met in global route |
 | static IR drop | 3% per rail | VDD 1.62% (11.3 mV), VSS 2.77% (19.4 mV, beside estimate bank 0) at 94.2 mW (TT), supplies fed over their M9 pins; the current flow's straps, which give every bank channel both supplies, are not yet measured | F2 | met, VSS with 0.23 points to spare |
-| DRC, LVS, antennas | clean | router: 68,688 violations after its first iteration (R3); current flow: 68,312 after the first iteration (R5); sign-off routing check: 55,631 markers in 40 rule items and 10,156 shorts, no open net; deck: 23 rules, 1,730 markers in 119 of 594 windows; LVS: 2,849 shorts; antennas: the kit has no rules for sign-off, 0 at global route | R3, F2, R5 | not met |
+| DRC, LVS, antennas | clean | router: 68,688 violations after its first iteration (R3); current flow: 44,399 after the first iteration in 57 min on P13's first global route (R6), against 68,312 in 1 h 44 min on P10's (R5), now mostly M2 pin access over the register-file array; sign-off routing check on R3: 55,631 markers in 40 rule items and 10,156 shorts, no open net; deck: 23 rules, 1,730 markers in 119 of 594 windows; LVS: 2,849 shorts; antennas: the kit has no rules for sign-off, 0 at global route | R3, F2, R5, R6 | not met |
 
 The cell count of the plan (52,000) was an estimate and is corrected by synthesis to about 98,000, with about 13,200 um2 of standard-cell area. The locked ceiling for the synthesized netlist is 156,000 cells. L stays at 2, as the specification plans it and gives the occasion latency for it. At L = 1 an occasion takes about 57,000 cycles (51.5 us), within the 60 us but over the 40,000 cycles that the specification's latency goal states for L = 2, so the size estimate is corrected instead.
 
