@@ -8,7 +8,7 @@ The design is **not signed off**. The outline is frozen with the RTL of commit `
 
 ## Targets and results
 
-Run names refer to the table in [runs/index.rst](runs/index.rst). P7 and K1 ran the flow of commit `c3506e8`, G3 that of `eab5af6`, R3, F1 and F2 that of `6f221b4`, P8, K2, G4 and R4 that of `8cd45c9`, and P9, K3, P10 and K4 that of `ab13c15` (P9 and K3 with its first forms of the fences and the balance, described in their records), G7, G8, G9 and R5 that of `cc88c76` (G9 a trial form of the global route stage, R5 on G6b's database); all on the frozen RTL and P7's synthesis. The sign-off figures are F2's on the R3 layout, the function figures B2's (`signoff --only design,bench`, then `--only coverage,mutants` on `5a00112`) and B3's (the same on `aba41e8`, whose RTL differs only in assertion code, which now waits for the first reset; 85 random-start runs of the bench are clean).
+Run names refer to the table in [runs/index.rst](runs/index.rst). P7 and K1 ran the flow of commit `c3506e8`, G3 that of `eab5af6`, R3, F1 and F2 that of `6f221b4`, P8, K2, G4 and R4 that of `8cd45c9`, and P9, K3, P10 and K4 that of `ab13c15` (P9 and K3 with its first forms of the fences and the balance, described in their records), G7, G8, G9 and R5 that of `cc88c76` (G9 a trial form of the global route stage, R5 on G6b's database), all these on the RTL of `5a00112` and P7's synthesis; G10, a trial of the global route stage's stock form on K4's database; B4, P12q, P13q and P13 that of `c25c56e`, and K6, G11 and R6 that of `d62dcca`, whose placement stage is the same (R6 on G11's first route). The sign-off figures are F2's on the R3 layout, the function figures B2's (`signoff --only design,bench`, then `--only coverage,mutants` on `5a00112`) and B3's (the same on `aba41e8`, whose RTL differs only in assertion code, which now waits for the first reset; 85 random-start runs of the bench are clean).
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
@@ -26,29 +26,29 @@ Run names refer to the table in [runs/index.rst](runs/index.rst). P7 and K1 ran 
 | utilisation and outline | 48% in a 1.25:1 rectangle | 48.1% of a 213.408 x 265.680 um core (1.245:1) at the floorplan, 52.7% on the routed layout (F2); 50.7% after placement in the current flow (P13) | F2, P13 | met at the floorplan |
 | SLVT share | at most 28% of cells | 3.7% at global route (G3); 5.9% after placement and 6.7% after the tree and repair in the current flow (P13, K6) | G3, P13, K6 | met |
 | cells | about 52,000 (estimate) | 97,903 synthesized at `5a00112`, 121,362 at global route (G3); current flow: 106,020 synthesized with the register file's kept trees (`c25c56e`), 103,034 placed once the synthesis buffers are removed and placement has buffered again (P13), 116,857 after the tree and repair (K6) | G3, P13, K6 | plan corrected |
-| scan | 16 chains, every flop | 16 chains of 703 or 704 flops, 11,252 flops, flushed in simulation after the tree, after global route and on the routed netlist (17 passed, 0 failed) | V2, V3, F2 | met |
-| no control output unknown after reset | four-state simulation | 22 passed, 0 failed on the netlists after the tree, after global route and on the routed netlist | V2, V3, F2 | met |
+| scan | 16 chains, every flop | 16 chains of 703 or 704 flops, 11,252 flops, flushed in simulation after the tree, after global route and on the routed netlist (17 passed, 0 failed) (netlists before `c25c56e`, not rerun on the current one) | V2, V3, F2 | met on the earlier netlists |
+| no control output unknown after reset | four-state simulation | 22 passed, 0 failed on the netlists after the tree, after global route and on the routed netlist (netlists before `c25c56e`, not rerun on the current one) | V2, V3, F2 | met on the earlier netlists |
 | global route | no overflow | 0 overflow, 32.1% of the tracks (G3); current flow: first route 0 overflow after 3 extra iterations, 28.7% of the tracks, 1,493,393 um, mean usage of M2 to M7 57.2% with 1 bin at 85% of capacity or more, against 66.9% and 44 bins on P10 (G11, G6b, [runs/grt-4.rst](runs/grt-4.rst)); the stage's form ran to its end on K4 with 2 overflowing edges after its repairs (G10) | G3, G6b, G10, G11 | met on G3; the current stage on P13 not yet ended |
 | routing layers | signals M1 to M7 | signals on M2 to M7, clock on M4 to M7 in global route | G3 | met in global route |
 | static IR drop | 3% per rail | VDD 1.62% (11.3 mV), VSS 2.77% (19.4 mV, beside estimate bank 0) at 94.2 mW (TT), supplies fed over their M9 pins; the current flow's straps, which give every bank channel both supplies, are not yet measured | F2 | met, VSS with 0.23 points to spare |
 | DRC, LVS, antennas | clean | router: 68,688 violations after its first iteration (R3); current flow: 44,399 after the first iteration in 57 min on P13's first global route (R6), against 68,312 in 1 h 44 min on P10's (R5), now mostly M2 pin access over the register-file array; sign-off routing check on R3: 55,631 markers in 40 rule items and 10,156 shorts, no open net; deck: 23 rules, 1,730 markers in 119 of 594 windows; LVS: 2,849 shorts; antennas: the kit has no rules for sign-off, 0 at global route | R3, F2, R5, R6 | not met |
 
-The cell count of the plan (52,000) was an estimate and is corrected by synthesis to about 98,000, with about 13,200 um2 of standard-cell area. The locked ceiling for the synthesized netlist is 156,000 cells. L stays at 2, as the specification plans it and gives the occasion latency for it. At L = 1 an occasion takes about 57,000 cycles (51.5 us), within the 60 us but over the 40,000 cycles that the specification's latency goal states for L = 2, so the size estimate is corrected instead.
+The cell count of the plan (52,000) was an estimate and is corrected by synthesis to about 106,000, with about 13,700 um2 of standard-cell area counting flops at their scan size (commit `c25c56e`; about 98,000 and 13,200 um2 before the register file's read trees were kept). The locked ceiling for the synthesized netlist is 156,000 cells. L stays at 2, as the specification plans it and gives the occasion latency for it. At L = 1 an occasion takes about 57,000 cycles (51.5 us), within the 60 us but over the 40,000 cycles that the specification's latency goal states for L = 2, so the size estimate is corrected instead.
 
 ## What is closed and what is open
 
-Closed: the interface specification, the reference model and its checks, the RTL of every unit at full size, frozen at `5a00112` with the outline, the testbench (eleven runs, all passing), coverage and mutants at their bars with the one survivor proved unobservable at smoothing's ports (B3), the constraints of both modes, placement that meets the setup target, the project's scan shift and four-state reset simulations, a flow through placement that CI runs on every landing, the integration views and their check (W1, on R4's database), and, on the routed netlist and layout of F2, the sign-off command's function, logic, grid, macro, placement, power, IR, constraint and corner checks.
+Closed: the interface specification, the reference model and its checks, the RTL of every unit at full size (outline frozen at `5a00112`, RTL changed once since, at `c25c56e`), the testbench (eleven runs, all passing), coverage and mutants at their bars with the one survivor proved unobservable at smoothing's ports (B3, and B4 on the current RTL), the constraints of both modes, placement that meets the setup target, the project's scan shift and four-state reset simulations, a flow through placement that CI runs on every landing, the integration views and their check (W1, on R4's database), and, on the routed netlist and layout of F2, the sign-off command's function, logic, grid, macro, placement, power, IR, constraint and corner checks.
 
 Open, in the order of the next work:
 
-- The global route stage. G7 ([runs/route-4.rst](runs/route-4.rst)) routed without overflow and repaired to -41.1 ps, but after its second full route read -513.6 ps and -123.4 ps of hold with no overflow, for reasons not yet known, and its last incremental route wrapped its overflow counter (1,048,442), which stopped the stage without a database. G4 had passed the same sequence. The stage is to be rerun with a report after each route before it is changed; a trial of the stock form, one route and the repairs inside an incremental route (G9), was stopped for memory before its repair ended. With routed wires, the register file's selection nets, which run the file's length, read slews up to 860 ps (2,553 of G9's 3,058 slew violations), so the first repair at global route is mostly electrical.
-- A clean detailed route. R5, the router's iteration 0 on G6b's database (8 threads), left 68,312 violations in 1 h 44 min at a peak of 42.2 GB, as many as R1 (68,688); they are densest in a strip over the register file (x 150 to 180 um, the whole fence height), with 50 to 200 a 10 um bin over the rest of the denoiser fence and 100 to 300 in the crossbar band, while the bank columns and the south-west hold almost none ([runs/route-4.rst](runs/route-4.rst), [runs/drc-map-r5.png](runs/drc-map-r5.png)). The file's selection wiring is therefore the next placement question. The route stage runs in two rounds, the router's iteration 0 saved (`flow/route_first.tcl`) and then the rest from its wires (`flow/route.tcl`), since a route that goes on from its own saved database was tried on the stock gcd example and finished with the same wire length. By the usage of G6b every bin at 85% of capacity or more lies in the denoiser fence, which holds the register file and the two lanes, while the bins beside the bank columns that were G4's hot spots are below 80%.
-- The register file placed as an array. The trial ([runs/place-rf-1.rst](runs/place-rf-1.rst), `flow/rf_place.tcl`, not part of the flow) pre-places the file's flops in rows of entries and columns of bits inside the fence. On P10's floorplan (P11) it halved the entry gates' clock nets (159 to 73 um), and after its tree and repair (K5) kept `rf_read` at +69.9 ps against +36.8 ps with 9,480 hold buffers against 10,177. Its first global route (G8) was still removing overflow at 46 of 50 extra iterations after 3 h 31 min, so it is not adopted as it stands.
-- The clock tree. The balance ([runs/tree-2.rst](runs/tree-2.rst)) halved K2's skew in trial T5, but on P10 (K4) it left 170 ps at SS and 112 ps at FF: a few registers stay 36 ps past the 99th percentile that the balance aims at, and delaying the branches that also carry banks 1 and 2 left those SRAMs up to 79 ps after their earliest launching register. Next: speed up the late leaves, and keep branches that lead to SRAMs out of the branch delay.
+- A clean detailed route. R6, the router's first iteration on P13's first global route (8 threads), left 44,399 violations in 57 min at a peak of 38.6 GB, against 68,312 in 1 h 44 min on P10's (R5): the violations on M3 to M5 fell by 44 to 78%, and what is left is mostly pin access on M2, densest over the register-file array, where the 2,048 flops stand in rows of 32 ([runs/grt-4.rst](runs/grt-4.rst), [runs/drc-map-r6.png](runs/drc-map-r6.png)). The route stage runs in two rounds, the router's iteration 0 saved (`flow/route_first.tcl`) and then the rest from its wires (`flow/route.tcl`); going on from a saved route was tried on the stock gcd example, where the router restarted its schedule of iterations, so the second round costs a full first iteration again. Whether the route finishes within about four hours at 8 threads is not yet known.
+- The global route stage on P13 (G11): its first route has 0 overflow after 3 extra iterations and 1 bin at 85% of capacity or more (44 on P10); its repairs had not ended when this was written. The stage's form (one route, the repairs inside an incremental route) ran to its end on K4 (G10, [runs/grt-3.rst](runs/grt-3.rst)).
+- Setup after the tree: -46.0 ps on 81 endpoints (K6), on lane 0's `window_q` to `chunk_q` and smoothing's `present_q` to its band sums, none in the register file; G10 on K4 also left the reset register's fan-out to a read crossbar's select (-72.8 ps). Each is to be read at its cause once the route is clean.
+- The clock tree: 141.5 ps of register skew at SS and 92.1 ps at FF (K6); with routed clock wires K4's grew from 170.0 to 225.7 ps (G10), since the tree is built against the M5 estimate. Hold repair still adds about 10,000 buffers (10,124 in K6), so skew is not what drives them; their causes (scan paths, SRAM inputs with 50 ps of hold) are to be traced again on P13.
 - The timing ECO stage (`flow/eco.tcl`, `make eco`) is written: extraction, repair at SS and FF, legalisation with unchanged cells locked, the nets of changed cells routed again, antenna repair and fill. It has run on R4's database up to its incremental global route: 430 resizes took setup from -88.3 ps to 0.0 ps by the resizer's own figure, with 824 cells and 1,709 nets changed. Its detailed route, and a whole sign-off run of a clean route, are to come. F2's misses stand in `signoff/pending` (setup, hold, slew, routing, LVS shorts, 23 DRC rules, port register skew, clock slew).
 - Static IR drop: VSS dropped 2.77% against 3% in F2, at the far end of the west bank channel, where the VSS strap overhung the bank halo and got no via stack. The M9 straps now alternate every 5.4 um, so every bank channel holds one of each net; the drop has not been measured on a layout of the current flow.
 - The views in `views/` are W1's, built from R4's database, so the sign-off run's `rebuilt` check fails until they are built again from the final layout. The Liberty views carry only the late clock to output (up to 266 ps later than the earliest output change at SS on R4), so hold at the top's capturing registers must be checked with the block's netlist and extraction ([runs/views-1.rst](runs/views-1.rst)).
-- Gate-level simulations are zero-delay, and the RTL assertions have had no four-state run, since Icarus rejects concurrent assertions.
+- Gate-level simulations are zero-delay, and the RTL assertions have had no four-state run, since Icarus rejects concurrent assertions. The scan shift and four-state reset simulations (V2, V3, F2) ran on netlists of the RTL before `c25c56e`; the floorplan check on P13's structural placement found 16 chains of 703 or 704 flops with every scan flop on one chain, but the simulations have not been rerun on the new netlist.
 
 ## Using the repository
 
