@@ -39,6 +39,10 @@ repair_design
 repair_timing -hold -hold_margin 10
 join_fence
 detailed_placement -max_displacement $legal_reach
+# The repaired placement is saved before the incremental route: on P13 (G11) that route, of 5,685
+# nets, wrapped its overflow counters on M2 and M3 (65,532) and the stage stopped with EST-0005,
+# losing 80 minutes of repair, where on K4 (G10) it had rerouted 8,456 nets with 2 overflowing edges.
+write_db $build_dir/7_grt_repaired.odb
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/7_grt_congestion_final.rpt -verbose
 
 repair_antennas -iterations 5

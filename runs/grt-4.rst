@@ -56,6 +56,13 @@ First route
 
 The usage map is ``grt-usage-g11.png`` (``grt-usage-g6b.png`` for G6b; both white at 50% and below, full red at 90% and above). The denoiser fence, which held every bin at 85% or more in G6b, now runs at 50 to 60%. The fullest bins lie at the band's east end and north of it, beside the despreader's fence and the second bank column (x 100 to 120 um, y 160 to 200 um, 75 to 83%), and along the rows beside the banks' pin edges at y 80 and 180 um (up to 79%).
 
+Repairs and the incremental route
+---------------------------------
+
+Inside the incremental route: ``repair_design`` found 54 slew and 4 capacitance violations and inserted 110 buffers in 58 nets (G10 on K4: 730 buffers in 384 nets); ``repair_timing -setup`` took setup from -116.1 to -67.1 ps on 94 endpoints (TNS -1,653 ps) with 440 buffers, 1,830 resized cells and 69 clones, the worst at lane 0's ``chunk_q[0][17]``; the second ``repair_design`` found nothing; ``repair_timing -hold`` inserted 1,872 hold buffers for 511 endpoints. The repairs took about 80 minutes.
+
+The incremental route that followed rerouted 5,685 nets and came back with 186.7% of M2 and 265.6% of M3 in use and the overflow counters at 65,532 and 65,523, as in G7's last incremental route. G10 had rerouted 8,456 nets on K4 with 2 overflowing edges, so neither the second full route that G7 had nor the number of nets explains it. The stage then stopped with EST-0005 at its ``estimate_parasitics`` and wrote no database, so G11's repaired timing was not read. The stage now saves the repaired placement before that route (``7_grt_repaired.odb``). Whether a full route of the repaired placement in a fresh session routes without overflow, and whether G7's -513.6 ps after its second full route came from the same fault inside the session, is the next run.
+
 Router round R6
 ---------------
 

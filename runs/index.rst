@@ -586,5 +586,25 @@ Each run that decided something is listed here, with a record where there is mor
      - 44,399
      -
      - `grt-4.rst`
+   * - G11
+     - ``d62dcca`` (K6 database)
+     - global route stage, 8 threads: repairs to -67.1 ps (94 endpoints) and 1,872 hold buffers, then the incremental route wrapped its overflow counters (65,532 on M2) and the stage stopped with EST-0005 without a database
+     - -67.1 (before the incremental route)
+     - -1,653
+     -
+     - wrapped
+     -
+     -
+     - `grt-4.rst`
+   * - V4
+     - ``d62dcca``, K6 database
+     - scan shift and reset simulations on the current RTL's netlist: 17 and 22 passed, 0 failed; self-tests pass
+     -
+     -
+     -
+     -
+     -
+     -
+     - `place-9.rst`
 
 Areas count standard cells and macros (14,029 um2 of macros). The DRC column gives the detailed router's own violation count.

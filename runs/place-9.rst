@@ -107,3 +107,8 @@ The flow's tree stage (``flow/cts.tcl`` with its balance) and repair stage (``fl
      - 116,857, 15,914 um2
 
 The array's entry gates each drive one row, and the register skew falls by 29 ps at SS and 20 ps at FF. Hold repair still adds 10,124 buffers, so the skew is not what drives them. Setup after repair is worse than K4's: the worst paths are lane 0's ``window_q`` to ``chunk_q`` (-46.0 ps) and smoothing's ``present_q[3]`` to the band sums ``value_q[30]`` (-45.5 to -44.1 ps), none in the file; the five worst ``rf_read`` paths keep +14.0 to +26.7 ps.
+
+Scan and reset simulations V4
+-----------------------------
+
+On K6's database, written with ``write_verilog -remove_cells {TAPCELL*}`` as for V1 to V3: ``tests/scan/scan_shift.py`` passed 17, failed 0 (16 chains of 703 or 704 flops shifted through, 156 s), its self-test 7 passed, 0 failed; ``tests/reset/reset_sim.py`` passed 22, failed 0, and its self-test failed without reset as it should (5 failed).

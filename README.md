@@ -26,9 +26,9 @@ Run names refer to the table in [runs/index.rst](runs/index.rst). P7 and K1 ran 
 | utilisation and outline | 48% in a 1.25:1 rectangle | 48.1% of a 213.408 x 265.680 um core (1.245:1) at the floorplan, 52.7% on the routed layout (F2); 50.7% after placement in the current flow (P13) | F2, P13 | met at the floorplan |
 | SLVT share | at most 28% of cells | 3.7% at global route (G3); 5.9% after placement and 6.7% after the tree and repair in the current flow (P13, K6) | G3, P13, K6 | met |
 | cells | about 52,000 (estimate) | 97,903 synthesized at `5a00112`, 121,362 at global route (G3); current flow: 106,020 synthesized with the register file's kept trees (`c25c56e`), 103,034 placed once the synthesis buffers are removed and placement has buffered again (P13), 116,857 after the tree and repair (K6) | G3, P13, K6 | plan corrected |
-| scan | 16 chains, every flop | 16 chains of 703 or 704 flops, 11,252 flops, flushed in simulation after the tree, after global route and on the routed netlist (17 passed, 0 failed) (netlists before `c25c56e`, not rerun on the current one) | V2, V3, F2 | met on the earlier netlists |
-| no control output unknown after reset | four-state simulation | 22 passed, 0 failed on the netlists after the tree, after global route and on the routed netlist (netlists before `c25c56e`, not rerun on the current one) | V2, V3, F2 | met on the earlier netlists |
-| global route | no overflow | 0 overflow, 32.1% of the tracks (G3); current flow: first route 0 overflow after 3 extra iterations, 28.7% of the tracks, 1,493,393 um, mean usage of M2 to M7 57.2% with 1 bin at 85% of capacity or more, against 66.9% and 44 bins on P10 (G11, G6b, [runs/grt-4.rst](runs/grt-4.rst)); the stage's form ran to its end on K4 with 2 overflowing edges after its repairs (G10) | G3, G6b, G10, G11 | met on G3; the current stage on P13 not yet ended |
+| scan | 16 chains, every flop | 16 chains of 703 or 704 flops, 11,252 flops, flushed in simulation after the tree, after global route and on the routed netlist (17 passed, 0 failed), and on the current RTL's netlist after the tree (K6) | V2, V3, F2, V4 | met |
+| no control output unknown after reset | four-state simulation | 22 passed, 0 failed on the netlists after the tree, after global route and on the routed netlist, and on the current RTL's netlist after the tree (K6) | V2, V3, F2, V4 | met |
+| global route | no overflow | 0 overflow, 32.1% of the tracks (G3); current flow: first route 0 overflow after 3 extra iterations, 28.7% of the tracks, 1,493,393 um, mean usage of M2 to M7 57.2% with 1 bin at 85% of capacity or more, against 66.9% and 44 bins on P10 (G11, G6b, [runs/grt-4.rst](runs/grt-4.rst)); the stage's form ran to its end on K4 with 2 overflowing edges after its repairs (G10), but on P13 its incremental route after the repairs wrapped the overflow counters and stopped the stage (G11) | G3, G6b, G10, G11 | met on G3; open in the current stage |
 | routing layers | signals M1 to M7 | signals on M2 to M7, clock on M4 to M7 in global route | G3 | met in global route |
 | static IR drop | 3% per rail | VDD 1.62% (11.3 mV), VSS 2.77% (19.4 mV, beside estimate bank 0) at 94.2 mW (TT), supplies fed over their M9 pins; the current flow's straps, which give every bank channel both supplies, are not yet measured | F2 | met, VSS with 0.23 points to spare |
 | DRC, LVS, antennas | clean | router: 68,688 violations after its first iteration (R3); current flow: 44,399 after the first iteration in 57 min on P13's first global route (R6), against 68,312 in 1 h 44 min on P10's (R5), now mostly M2 pin access over the register-file array; sign-off routing check on R3: 55,631 markers in 40 rule items and 10,156 shorts, no open net; deck: 23 rules, 1,730 markers in 119 of 594 windows; LVS: 2,849 shorts; antennas: the kit has no rules for sign-off, 0 at global route | R3, F2, R5, R6 | not met |
@@ -42,13 +42,13 @@ Closed: the interface specification, the reference model and its checks, the RTL
 Open, in the order of the next work:
 
 - A clean detailed route. R6, the router's first iteration on P13's first global route (8 threads), left 44,399 violations in 57 min at a peak of 38.6 GB, against 68,312 in 1 h 44 min on P10's (R5): the violations on M3 to M5 fell by 44 to 78%, and what is left is mostly pin access on M2, densest over the register-file array, where the 2,048 flops stand in rows of 32 ([runs/grt-4.rst](runs/grt-4.rst), [runs/drc-map-r6.png](runs/drc-map-r6.png)). The route stage runs in two rounds, the router's iteration 0 saved (`flow/route_first.tcl`) and then the rest from its wires (`flow/route.tcl`); going on from a saved route was tried on the stock gcd example, where the router restarted its schedule of iterations, so the second round costs a full first iteration again. Whether the route finishes within about four hours at 8 threads is not yet known.
-- The global route stage on P13 (G11): its first route has 0 overflow after 3 extra iterations and 1 bin at 85% of capacity or more (44 on P10); its repairs had not ended when this was written. The stage's form (one route, the repairs inside an incremental route) ran to its end on K4 (G10, [runs/grt-3.rst](runs/grt-3.rst)).
+- The global route stage on P13 (G11, [runs/grt-4.rst](runs/grt-4.rst)): its first route has 0 overflow after 3 extra iterations and 1 bin at 85% of capacity or more (44 on P10), and its repairs took setup to -67.1 ps with 1,872 hold buffers, but the incremental route after them came back with M2 and M3 at 187% and 266% and the overflow counters wrapped (65,532), as in G7, and the stage stopped without a database. On K4 the same form had ended with 2 overflowing edges (G10, [runs/grt-3.rst](runs/grt-3.rst)). The stage now saves the repaired placement before that route; next, a full route of it in a fresh session.
 - Setup after the tree: -46.0 ps on 81 endpoints (K6), on lane 0's `window_q` to `chunk_q` and smoothing's `present_q` to its band sums, none in the register file; G10 on K4 also left the reset register's fan-out to a read crossbar's select (-72.8 ps). Each is to be read at its cause once the route is clean.
 - The clock tree: 141.5 ps of register skew at SS and 92.1 ps at FF (K6); with routed clock wires K4's grew from 170.0 to 225.7 ps (G10), since the tree is built against the M5 estimate. Hold repair still adds about 10,000 buffers (10,124 in K6), so skew is not what drives them; their causes (scan paths, SRAM inputs with 50 ps of hold) are to be traced again on P13.
 - The timing ECO stage (`flow/eco.tcl`, `make eco`) is written: extraction, repair at SS and FF, legalisation with unchanged cells locked, the nets of changed cells routed again, antenna repair and fill. It has run on R4's database up to its incremental global route: 430 resizes took setup from -88.3 ps to 0.0 ps by the resizer's own figure, with 824 cells and 1,709 nets changed. Its detailed route, and a whole sign-off run of a clean route, are to come. F2's misses stand in `signoff/pending` (setup, hold, slew, routing, LVS shorts, 23 DRC rules, port register skew, clock slew).
 - Static IR drop: VSS dropped 2.77% against 3% in F2, at the far end of the west bank channel, where the VSS strap overhung the bank halo and got no via stack. The M9 straps now alternate every 5.4 um, so every bank channel holds one of each net; the drop has not been measured on a layout of the current flow.
 - The views in `views/` are W1's, built from R4's database, so the sign-off run's `rebuilt` check fails until they are built again from the final layout. The Liberty views carry only the late clock to output (up to 266 ps later than the earliest output change at SS on R4), so hold at the top's capturing registers must be checked with the block's netlist and extraction ([runs/views-1.rst](runs/views-1.rst)).
-- Gate-level simulations are zero-delay, and the RTL assertions have had no four-state run, since Icarus rejects concurrent assertions. The scan shift and four-state reset simulations (V2, V3, F2) ran on netlists of the RTL before `c25c56e`; the floorplan check on P13's structural placement found 16 chains of 703 or 704 flops with every scan flop on one chain, but the simulations have not been rerun on the new netlist.
+- Gate-level simulations are zero-delay, and the RTL assertions have had no four-state run, since Icarus rejects concurrent assertions. The scan shift and four-state reset simulations of the current RTL have run on the netlist after the tree (V4), not yet on a routed one.
 
 ## Using the repository
 
