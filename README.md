@@ -4,7 +4,7 @@ Adrift-CE is the CSI-RS channel estimator of an NR handset modem, implemented as
 
 <img src="runs/route.png" width="320" alt="layout after one router iteration and fill (R3): eight estimate banks in two columns on the west, result SRAM in the north-east, denoiser between them">
 
-The design is **not signed off**. The outline is frozen with the RTL of commit `5a00112`; the RTL has changed once since, with its reason from the layout (commit `c25c56e`: the register file's read selections written as trees over consecutive entries, [runs/place-9.rst](runs/place-9.rst)). The whole sign-off run F2 of both modes read the R3 layout (one router iteration on the P7 placement): `SIGNOFF FAIL adrift_ce (not signed off): 22 passed; failed: record; open: routing, drc, lvs, slack, clocks, electrical`, with every miss listed in `signoff/pending`. Those misses gather where the router did not finish. The flow has since been reworked at their causes: a placement density derived from the free rows, strips beside the SRAM pin edges cut from the rows, fences for the denoiser and the despreader, M9 straps that give every bank channel both supplies and a clock balance after the tree (commit `ab13c15`); then, since the register file's wiring filled the denoiser fence (up to 92% of the global router's capacity in G6b, and the densest violations of the first router iteration R5), the file's read trees kept over consecutive entries, the synthesis buffers removed before placement and the file placed as an array of entries and bits, which cut its placed nets from 423,000 um (P10) to 108,000 um (P13) and all signal nets by 22% (commit `c25c56e`); and a global route stage in the stock form, one route and the repairs inside an incremental route, which ran to its end on K4 (G10, [runs/grt-3.rst](runs/grt-3.rst)) where the earlier form had stopped (G7). P13 is the current flow's placement and K6 its tree. No layout of the current flow is routed to the end, so F2's sign-off figures stand.
+The design is **not signed off**. The outline is frozen with the RTL of commit `5a00112`; the RTL has changed once since, with its reason from the layout (commit `c25c56e`: the register file's read selections written as trees over consecutive entries, [runs/place-9.rst](runs/place-9.rst)). The whole sign-off run F2 of both modes read the R3 layout (one router iteration on the P7 placement): `SIGNOFF FAIL adrift_ce (not signed off): 22 passed; failed: record; open: routing, drc, lvs, slack, clocks, electrical`, with every miss listed in `signoff/pending`. Those misses gather where the router did not finish. The flow has since been reworked at their causes: a placement density derived from the free rows, strips beside the SRAM pin edges cut from the rows, fences for the denoiser and the despreader, M9 straps that give every bank channel both supplies and a clock balance after the tree (commit `ab13c15`); then, since the register file's wiring filled the denoiser fence (up to 92% of the global router's capacity in G6b, and the densest violations of the first router iteration R5), the file's read trees kept over consecutive entries, the synthesis buffers removed before placement and the file placed as an array of entries and bits, which cut its placed nets from 423,000 um (P10) to 108,000 um (P13) and all signal nets by 22% (commit `c25c56e`); and a global route stage in the stock form, one route and the repairs inside an incremental route, which ran to its end on K4 (G10, [runs/grt-3.rst](runs/grt-3.rst)) where the earlier form had stopped (G7). P13 is the current flow's placement and K6 its tree. P13's first global route uses 28.7% of the tracks against 39.5% (G11), and the router's first iteration on it leaves 44,399 violations in 57 minutes against 68,312 in 1 h 44 min (R6, [runs/grt-4.rst](runs/grt-4.rst)); but the stage's incremental route after its repairs failed on P13 as it had in G7, so no repaired global route of the current flow exists yet. No layout of the current flow is routed to the end, so F2's sign-off figures stand.
 
 ## Targets and results
 
