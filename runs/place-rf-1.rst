@@ -12,7 +12,7 @@ Placed by the global placer alone, each of the register file's 64 entries lay as
    rf_place: 64 entries x 32 bits, 76.032 x 86.400 um from (127.494, 46.710), column pitch 2.376 um,
              5 rows an entry, file 2434.3 um2 at 37.1%, fence at 36.8%, 2240 cells fixed
 
-The script is not part of the flow. P9R placed P9's scan database with it (4 threads), and P11 placed P10's (6 threads), each with the placement stage of its commit otherwise unchanged. P9R went on through the tree and repair of the flow of that time (K3's balance, described in the tree record), and its global route had not finished when this record was written. P11 went on through the tree and repair of the flow (K5).
+The script was not part of the flow at the time of these trials; it is since commit ``c25c56e`` (``place-9.rst``). P9R placed P9's scan database with it (4 threads), and P11 placed P10's (6 threads), each with the placement stage of its commit otherwise unchanged. P9R went on through the tree and repair of the flow of that time (K3's balance, described in the tree record), and its global route had not finished when this record was written. P11 went on through the tree and repair of the flow (K5).
 
 .. list-table::
    :header-rows: 1
