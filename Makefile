@@ -40,7 +40,6 @@ $(eval $(call stamp,place,flow/place.tcl flow/rf_place.tcl flow/stitch.tcl flow/
 $(eval $(call stamp,tree,flow/cts.tcl flow/clock_balance.tcl flow/clock_report.tcl flow/report.tcl $(COMMON)))
 $(eval $(call stamp,cts,flow/cts_repair.tcl flow/clock_report.tcl flow/report.tcl $(COMMON)))
 $(eval $(call stamp,grt,flow/grt.tcl flow/clock_report.tcl flow/report.tcl $(COMMON)))
-$(eval $(call stamp,route_first,flow/route_first.tcl $(COMMON)))
 $(eval $(call stamp,route,flow/route.tcl flow/route_violations.tcl $(COMMON)))
 $(eval $(call stamp,eco,flow/eco.tcl flow/route_violations.tcl flow/clock_report.tcl flow/report.tcl flow/picture.py $(COMMON)))
 $(eval $(call stamp,views,flow/views.tcl flow/views_liberty.tcl constraints/func.sdc constraints/shift.sdc $(COMMON)))
@@ -87,11 +86,7 @@ $(BUILD)/6_cts.odb: $(BUILD)/6_tree.odb $(BUILD)/stamps/cts.sha
 $(BUILD)/7_grt.odb: $(BUILD)/6_cts.odb $(BUILD)/stamps/grt.sha
 	$(OPENROAD) flow/grt.tcl 2>&1 | tee $(BUILD)/logs/7_grt.log
 
-# The detailed route runs in two rounds: the router's first iterations, saved, then the rest from them.
-$(BUILD)/8_route_1.odb: $(BUILD)/7_grt.odb $(BUILD)/stamps/route_first.sha
-	$(OPENROAD) flow/route_first.tcl 2>&1 | tee $(BUILD)/logs/8_route_1.log
-
-$(BUILD)/8_route.odb: $(BUILD)/8_route_1.odb $(BUILD)/stamps/route.sha
+$(BUILD)/8_route.odb: $(BUILD)/7_grt.odb $(BUILD)/stamps/route.sha
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/logs/8_route.log
 
 # Timing ECO on the routed database, then fill and the final database, netlist and parasitics.

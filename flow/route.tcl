@@ -1,17 +1,17 @@
 set ::clock_tree_built 1
 source flow/load.tcl
-load_stage $build_dir/8_route_1.odb
+source flow/route_violations.tcl
+load_stage $build_dir/7_grt.odb
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# The router goes on from the first round's wires (flow/route_first.tcl) until it reports no
-# violation or reaches its stock limit of 64 iterations, and prints the count after each one
-# (DRT-0199). Iteration 0 of G3 or G4 took about 100 minutes at 8 threads and 43 GB, so a
-# placement whose route is not converging is sent back to placement.
+# The router runs from the global route until it reports no violation or reaches its stock limit of
+# 64 iterations, and prints the count after each one (DRT-0199). It runs in one session: going on
+# from a saved first iteration (R7 on R6's database) stopped with DRT-1231 after 12 minutes, and the
+# router restarts its schedule of iterations anyway. Iteration 0 on P13 (R6) took 57 minutes at 8
+# threads and 38.6 GB, so a placement whose route is not converging is sent back to placement.
 set drc_report $build_dir/reports/8_route_drc.rpt
-detailed_route -output_drc $drc_report -drc_report_iter_step 1 -verbose 1
-
-source flow/route_violations.tcl
+route_detailed $drc_report -drc_report_iter_step 1
 set violations [route_violations $drc_report]
 puts "Route: $violations violations in the report (at most 10,000 a type)"
 
@@ -20,7 +20,7 @@ puts "Route: $violations violations in the report (at most 10,000 a type)"
 if {$violations == 0} {
   for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas
-    detailed_route -output_drc $drc_report -verbose 1
+    route_detailed $drc_report
   }
 } else {
   puts "Route: antenna repair skipped, the route is not clean"
