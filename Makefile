@@ -21,7 +21,7 @@ ORFS_RESULTS := $(BUILD)/orfs/results/asap7/adrift_ce/base
 OPENROAD := openroad -exit -no_splash -threads $(THREADS)
 COMMON := flow/load.tcl constraints/adrift_ce.sdc
 
-.PHONY: synth floorplan pdn scan place tree cts grt route eco gds views check-views ci signoff signoff-early grt-usage check-floorplan clean-flow FORCE
+.PHONY: synth floorplan pdn scan place tree cts grt groute route eco gds views check-views ci signoff signoff-early grt-usage check-floorplan clean-flow FORCE
 
 # A stage depends on a stamp that holds the checksums of its own inputs. The stamp is rewritten
 # only when they change, so a fresh checkout over a kept build folder rebuilds nothing.
@@ -39,9 +39,10 @@ $(eval $(call stamp,scan,flow/scan.tcl $(COMMON)))
 $(eval $(call stamp,place,flow/place.tcl flow/rf_place.tcl flow/stitch.tcl flow/report.tcl $(COMMON)))
 $(eval $(call stamp,tree,flow/cts.tcl flow/clock_balance.tcl flow/clock_report.tcl flow/report.tcl $(COMMON)))
 $(eval $(call stamp,cts,flow/cts_repair.tcl flow/clock_report.tcl flow/report.tcl $(COMMON)))
-$(eval $(call stamp,grt,flow/grt.tcl flow/clock_report.tcl flow/report.tcl $(COMMON)))
+$(eval $(call stamp,grt,flow/grt.tcl flow/grt_layers.tcl flow/clock_report.tcl flow/report.tcl $(COMMON)))
+$(eval $(call stamp,groute,flow/groute.tcl flow/grt_layers.tcl flow/clock_report.tcl flow/report.tcl $(COMMON)))
 $(eval $(call stamp,route,flow/route.tcl flow/route_violations.tcl $(COMMON)))
-$(eval $(call stamp,eco,flow/eco.tcl flow/route_violations.tcl flow/clock_report.tcl flow/report.tcl flow/picture.py $(COMMON)))
+$(eval $(call stamp,eco,flow/eco.tcl flow/vt_swap.tcl flow/route_violations.tcl flow/clock_report.tcl flow/report.tcl flow/picture.py $(COMMON)))
 $(eval $(call stamp,views,flow/views.tcl flow/views_liberty.tcl constraints/func.sdc constraints/shift.sdc $(COMMON)))
 
 synth: $(BUILD)/1_synth.v
@@ -52,6 +53,7 @@ place: $(BUILD)/5_place.odb
 tree: $(BUILD)/6_tree.odb
 cts: $(BUILD)/6_cts.odb
 grt: $(BUILD)/7_grt.odb
+groute: $(BUILD)/7_groute.odb
 route: $(BUILD)/8_route.odb
 eco: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
@@ -86,7 +88,11 @@ $(BUILD)/6_cts.odb: $(BUILD)/6_tree.odb $(BUILD)/stamps/cts.sha
 $(BUILD)/7_grt.odb: $(BUILD)/6_cts.odb $(BUILD)/stamps/grt.sha
 	$(OPENROAD) flow/grt.tcl 2>&1 | tee $(BUILD)/logs/7_grt.log
 
-$(BUILD)/8_route.odb: $(BUILD)/7_grt.odb $(BUILD)/stamps/route.sha
+# The repaired placement is routed again from the start, in a session of its own.
+$(BUILD)/7_groute.odb: $(BUILD)/7_grt.odb $(BUILD)/stamps/groute.sha
+	$(OPENROAD) flow/groute.tcl 2>&1 | tee $(BUILD)/logs/7_groute.log
+
+$(BUILD)/8_route.odb: $(BUILD)/7_groute.odb $(BUILD)/stamps/route.sha
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/logs/8_route.log
 
 # Timing ECO on the routed database, then fill and the final database, netlist and parasitics.
@@ -127,7 +133,7 @@ signoff-early: $(BUILD)/5_place.odb
 
 # Global route usage against capacity in 10 um bins, to judge a placement before detailed routing.
 grt-usage: $(BUILD)/7_grt.odb
-	DATABASE=$(BUILD)/7_grt.odb OUT=$(BUILD)/reports/7_grt_usage.txt $(OPENROAD) flow/grt_usage.tcl
+	DATABASE=$(BUILD)/7_grt_first.odb OUT=$(BUILD)/reports/7_grt_usage.txt $(OPENROAD) flow/grt_usage.tcl
 	$(PYTHON_EXE) flow/usage_map.py $(BUILD)/reports/7_grt_usage.txt $(BUILD)/reports/7_grt_usage_map
 
 check-floorplan: $(BUILD)/5_place.odb

@@ -25,67 +25,85 @@ extract $build_dir/8_route.spef
 set stage 9_eco_before
 source flow/report.tcl
 
-# Each cell's master and place before the repair, so that the nets of cells that the repair adds,
-# resizes or moves can have their wires removed for the router.
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+# Setup first by threshold voltage alone (flow/vt_swap.tcl), which keeps every wire. What is left
+# after it, a setup path without an LVT cell, hold or an electrical limit, needs cells added, sized
+# or moved, and then a new detailed route.
+source flow/vt_swap.tcl
+set swapped [vt_swap_setup 25.0]
+set left_setup [expr {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0}]
+set left_hold [expr {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0}]
+set left_electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+puts "eco: $swapped cells swapped to SLVT; left: setup $left_setup, hold $left_hold, electrical $left_electrical"
+set reroute [expr {$left_setup || $left_hold || $left_electrical > 0}]
+if {!$reroute} {
+  puts "eco: no cell to add or move, the route stands"
 }
 
-# Unchanged cells are locked during legalisation, so that only new and resized cells move.
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0
-# Hold inside the block is kept 5 ps over the limit, since a top's flat timing reads it a few ps worse.
-repair_timing -hold -hold_margin 5
-join_fence
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]] &&
-      [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+if {$reroute} {
+  # Each cell's master and place before the repair, so that the nets of cells that the repair adds,
+  # resizes or moves can have their wires removed for the router.
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
-}
-detailed_placement -max_displacement $legal_reach
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
 
-# The nets of every added, resized or moved cell lose their wires and are routed again.
-set changed_cells 0
-set changed_nets [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  incr changed_cells
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [lsearch {POWER GROUND} [$net getSigType]] < 0} {
-      dict set changed_nets [$net getName] $net
+  # Unchanged cells are locked during legalisation, so that only new and resized cells move.
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin 0
+  # Hold inside the block is kept 5 ps over the limit, since a top's flat timing reads it a few ps worse.
+  repair_timing -hold -hold_margin 5
+  join_fence
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]] &&
+        [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-}
-dict for {name net} $changed_nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  detailed_placement -max_displacement $legal_reach
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
-}
-puts "eco: [dict size $before] cells before, $changed_cells added, resized or moved, [dict size $changed_nets] nets to route again"
-global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/9_eco_congestion.rpt
 
-source flow/route_violations.tcl
-set drc_report $build_dir/reports/9_eco_drc.rpt
-detailed_route -output_drc $drc_report -verbose 1
-set violations [route_violations $drc_report]
-puts "eco: $violations violations in the route's report (at most 10,000 a type)"
-if {$violations == 0} {
-  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-    repair_antennas
-    detailed_route -output_drc $drc_report -verbose 1
+  # The nets of every added, resized or moved cell lose their wires and are routed again.
+  set changed_cells 0
+  set changed_nets [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    incr changed_cells
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [lsearch {POWER GROUND} [$net getSigType]] < 0} {
+        dict set changed_nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $changed_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [dict size $before] cells before, $changed_cells added, resized or moved, [dict size $changed_nets] nets to route again"
+  global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/9_eco_congestion.rpt
+
+  source flow/route_violations.tcl
+  set drc_report $build_dir/reports/9_eco_drc.rpt
+  # The router starts its schedule again: its iteration 0 routes every net anew, at the pace of a
+  # first route (R7: 20% in 12 minutes, as in R6), so this route costs about as much as the route stage.
+  route_detailed $drc_report
+  set violations [route_violations $drc_report]
+  puts "eco: $violations violations in the route's report (at most 10,000 a type)"
+  if {$violations == 0} {
+    for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+      repair_antennas
+      route_detailed $drc_report
+    }
   }
 }
 check_antennas -report_file $build_dir/reports/9_eco_antennas.rpt
