@@ -2,33 +2,41 @@ set corners {ss ff}
 set ::clock_tree_built 1
 source flow/load.tcl
 load_stage $build_dir/6_cts.odb
+source flow/grt_layers.tcl
 
-# The clock goes on M4 to M7, where its wire is close to the M5 estimate that built the tree.
-# Routed down to M2, it had 262 ps of skew at SS against 164 ps estimated.
-set_routing_layers -signal M2-M7 -clock M4-M7
-# Capacity is taken off the lower layers, where the detailed router fails (M2 held 36,812 of R4's
-# 60,750 violations), but no further than the global router can still clear: with 0.5 on M2 and 0.4
-# on M3, P10's route (G6) was still removing overflow at extra iteration 39 of 50 after 3 h 40 min,
-# where the same database at 0.25 (G6b) reached zero overflow after 10 (M3 at 61% of its capacity).
-# M6 and M7 ran at 29 and 21% in G6b and keep the smaller adjustment.
-set_global_routing_layer_adjustment M2-M5 0.25
-set_global_routing_layer_adjustment M6-M7 0.15
+# The first route, by which the placement is judged (make grt-usage on 7_grt_first.odb) and against
+# whose wires the repair runs.
 pin_access
 global_route -congestion_report_file $build_dir/reports/7_grt_congestion.rpt -congestion_iterations 50 -verbose
 estimate_parasitics -global_routing
-report_worst_slack -max > $build_dir/reports/7_grt_before_repair.rpt
-report_worst_slack -min >> $build_dir/reports/7_grt_before_repair.rpt
-check_antennas -report_file $build_dir/reports/7_grt_antennas.rpt
-check_constraints
-
-# No repair runs here: the timing repair is the ECO stage's (flow/eco.tcl), on the detailed route's
-# extraction. The stage first held the repairs inside an incremental route. That route failed twice
-# on this machine: on K4 (G7) and on P13 (G11), after repair, it came back with M2 and M3 over 180%
-# of their capacity and the overflow counters wrapped (65,532 on M2 in G11), and the stage stopped
-# with EST-0005 and no database, 80 minutes of repair lost; on K4 (G10) it had ended with 2
-# overflowing edges. The placement is judged here by the first route's usage map (make grt-usage)
-# and its timing before repair; the tree stage has repaired setup and hold on the placement.
-write_db $build_dir/7_grt.odb
-set stage 7_grt
+write_db $build_dir/7_grt_first.odb
+set stage 7_grt_first
 source flow/report.tcl
 source flow/clock_report.tcl
+
+# Repair against the routes, outside an incremental route. Held inside one, the route after the
+# repairs failed on K4 (G7) and on P13 (G11): M2 and M3 came back over 180% of their capacity with the
+# overflow counters wrapped (65,532 on M2 in G11), and the stage stopped with EST-0005 and no
+# database. The repaired placement is routed again from the start in a session of its own
+# (flow/groute.tcl). Without these repairs, P13's route after the router's first iteration (R6)
+# read -191.1 ps of setup on its extraction with 1,032 slew violations in the register file's
+# select nets, and threshold voltage alone took it only to -158.0 ps.
+repair_design
+repair_timing -setup -setup_margin 5
+# Setup repair removes and resizes buffers without checking slew: in G10 it left 24 slew violations
+# (up to 584 ps against 320 ps) where repair_design had left none, so the electrical repair runs again.
+repair_design
+# Hold is repaired to zero here: at the first route P13 read -52.2 ps (G12), on the extraction of the
+# router's first iteration -23.3 ps on 45 endpoints; the ECO stage keeps 5 ps.
+repair_timing -hold -hold_margin 0
+join_fence
+detailed_placement -max_displacement $legal_reach
+check_placement -verbose
+check_constraints
+
+# The new cells' nets have no route in this session, so the figures after the repair are read with
+# placement parasitics.
+write_db $build_dir/7_grt.odb
+estimate_parasitics -placement
+set stage 7_grt
+source flow/report.tcl

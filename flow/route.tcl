@@ -1,7 +1,7 @@
 set ::clock_tree_built 1
 source flow/load.tcl
 source flow/route_violations.tcl
-load_stage $build_dir/7_grt.odb
+load_stage $build_dir/7_groute.odb
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 
