@@ -9,7 +9,7 @@ proc route_violations {report} {
 
 # The router on a database that already holds wires (antenna rounds, the ECO) can stop with DRT-1231,
 # a pin without an access point, on nets that were not touched: going on from P13's saved first
-# iteration (R7) stopped so after 12 minutes, on five flop D pins. The nets of the pins that it names
+# iteration (R7) stopped so after 12 minutes, on four flop pins. The nets of the pins that it names
 # lose their wires and the router runs again, up to four times; any other error stops the stage.
 proc remove_wires_of_pin {name} {
   set block [ord::get_db_block]

@@ -60,7 +60,7 @@ It runs `signoff run signoff/adrift_ce.toml --only lock,design,bench,mutants`, t
 
 `make signoff` builds every stage into `build/flow`, builds the integration views (`make views`, checked by `make check-views`; see [doc/integration.rst](doc/integration.rst)) and runs `flow/signoff.sh` (`SIGNOFF_ARGS=--record` passes `--record` to the sign-off command): the sign-off command on `signoff/adrift_ce.toml`, then the project's own checks, which are the floorplan and layout check (`flow/check_floorplan.tcl`, on the final database), the scan shift simulation and its self-test (`tests/scan/scan_shift.py`) and the four-state reset simulation with its self-test (`tests/reset/reset_sim.py`). Read latency and lane latency are checked by the testbench in every run. It takes hours.
 
-Stage targets, each saving a database: `make synth`, `floorplan`, `pdn`, `scan`, `place`, `tree`, `cts`, `grt`, `route` (in two rounds: `8_route_1.odb` after the router's iteration 0, then `8_route.odb`), `eco` (the timing ECO, fill and the final database, netlist and extraction) and `gds`, with `BUILD=` for the folder (default `build/flow`) and `THREADS=`. A stage is redone when the checksum of its own inputs changes. `make signoff-early` and `make check-floorplan` check a placed database; `make grt-usage` writes the global route's usage against capacity in 10 um bins (`flow/grt_usage.tcl`) with a summary and a map (`flow/usage_map.py`), by which a placement is judged before detailed routing; `python3 flow/drc_map.py` maps the detailed router's report. `python3 model/make_cases.py` regenerates the test cases in `tests/cases/`.
+Stage targets, each saving a database: `make synth`, `floorplan`, `pdn`, `scan`, `place`, `tree`, `cts`, `grt` (the first global route, kept as `7_grt_first.odb`, and the repairs against it), `groute` (the repaired placement routed again from the start), `route` (the detailed route, in one session), `eco` (setup by threshold voltage, then, only if anything is still missed, the repair with a new detailed route; fill and the final database, netlist and extraction) and `gds`, with `BUILD=` for the folder (default `build/flow`) and `THREADS=`. A stage is redone when the checksum of its own inputs changes. `make signoff-early` and `make check-floorplan` check a placed database; `make grt-usage` writes the first global route's usage against capacity in 10 um bins (`flow/grt_usage.tcl`) with a summary and a map (`flow/usage_map.py`), by which a placement is judged before detailed routing; `python3 flow/drc_map.py` maps the detailed router's report. `python3 model/make_cases.py` regenerates the test cases in `tests/cases/`.
 
 ## Tools
 
