@@ -607,4 +607,95 @@ Each run that decided something is listed here, with a record where there is mor
      -
      - `place-9.rst`
 
+   * - R7
+     - ``63fb030`` (R6's database)
+     - route stage's second round, going on from R6's iteration 0; stopped by DRT-1231 12 min into its own iteration 0 (20%, 32.9 GB)
+     -
+     -
+     -
+     -
+     -
+     -
+     - `route-5.rst`
+   * - G12
+     - ``2a0fd3b`` (K6 database)
+     - global route stage with the first route only, 8 threads, 15 min, 3.8 GB; same route as G11's first route
+     - -120.7
+     - -35,688
+     - -52.2
+     - 0
+     -
+     - 29,943
+     - `route-5.rst`
+   * - T1
+     - ``504b252`` (R6's database and extraction)
+     - ECO's threshold-voltage step on the router's first iteration, 2 threads: 3,538 cells to SLVT (9.7%); 1,032 slew violations left
+     - -191.1 before, -158.0 after
+     - -57,103 before, -30,351 after
+     - -23.3
+     -
+     -
+     -
+     - `route-5.rst`
+   * - R8
+     - ``bc06a49`` (G12's route)
+     - route stage in one session; stopped by hand at 10% of iteration 0 once T1 showed that the route needs the repairs first
+     -
+     -
+     -
+     -
+     -
+     -
+     - `route-5.rst`
+   * - G13
+     - ``e49185e`` (K6 database)
+     - global route stage: first route, repairs outside an incremental route, 8 threads, 1 h 14 min, 4.2 GB: 110 slew buffers, setup -116.1 to -67.1 ps, 1,299 hold buffers; 118,736 cells
+     - -67.1 (after the setup repair, by the repair's figure)
+     - -1,556
+     -
+     - 0 (first route)
+     -
+     - 30,114
+     - `route-5.rst`
+   * - G13r
+     - ``e49185e`` (G13 database)
+     - the repaired placement routed again in its own session (``make groute``), 14 min: 1,501,657 um, 28.80% of the tracks; register skew 154.3 ps at SS, 86.4 ps at FF
+     - -65.7
+     - -3,220
+     - -21.5
+     - 0
+     -
+     - 30,114
+     - `route-5.rst`
+   * - P14
+     - trial tree on ``2a0fd3b``: AO221, AO32, OA33 and OA222 cells barred
+     - placement with timing repair, 8 threads; 105,064 cells
+     - +7.6
+     - 0
+     - +11.6 (ideal clock)
+     -
+     -
+     - 28,676
+     - `place-10.rst`
+   * - K7
+     - the same trial tree (P14 database)
+     - clock tree, balance and repair, 8 threads; register skew 142.7 ps at SS, 86.9 ps at FF; hold not all repaired (RSZ-0064)
+     - +3.6
+     - 0
+     - -26.6
+     -
+     -
+     - 30,033
+     - `place-10.rst`
+   * - G14 first route
+     - the same trial tree (K7 database)
+     - first global route, 8 threads: 1,419,998 um, 27.08% of the tracks; usage map mean 56.3%, 0 bins at 85% or more
+     - -168.0
+     - -26,779
+     - -72.4
+     - 0
+     -
+     - 30,033
+     - `place-10.rst`
+
 Areas count standard cells and macros (14,029 um2 of macros). The DRC column gives the detailed router's own violation count.

@@ -1,5 +1,5 @@
 Route stage on P13: going on from a saved route, repairs before the route, threshold-voltage ECO
-==============================================================================================
+================================================================================================
 
 These runs are on P13 (``place-9.rst``) and its tree K6, with the RTL and placement stage of ``c25c56e``. All at 8 threads unless stated.
 
@@ -129,3 +129,8 @@ G13: the global route stage with its repairs outside an incremental route
 -------------------------------------------------------------------------
 
 G13 is ``make grt`` of ``e49185e`` on K6: 1 h 14 min, 4.2 GB at its peak. Its first route equals G12's (setup -120.7 ps on 1,069 endpoints, hold -52.2 ps). ``repair_design`` inserted 110 buffers in 58 nets (as G11), the setup repair took setup from -116.1 to -67.1 ps on 97 endpoints (TNS -1,556 ps; 431 buffers, 1,845 resized cells of which 1,469 by threshold voltage, 69 clones, 497 pin swaps), the worst at lane 0's ``chunk_q``; the second ``repair_design`` found nothing, and hold repair to 0 ps inserted 1,299 buffers for 398 endpoints (G11 at 10 ps: 1,872 for 511). 118,736 cells, 16,085 um2, 7.7% SLVT. The stage's figures after the repair are read with placement parasitics and the platform's clock wire estimate, which the tree was not built against (setup -57.9 ps, hold -57.8 ps on 778 endpoints), so they do not measure the repair; the route of the next stage does.
+
+G13r: the repaired placement routed again
+-----------------------------------------
+
+``make groute`` on G13's database: 14 min, no overflow, 1,501,657 um (28.80% of the tracks). Setup -65.7 ps on 255 endpoints (TNS -3.22 ns), the worst again lane 0's ``window_q`` to ``chunk_q``; ``rf_read`` +6.4 ps; hold -21.5 ps on 24 endpoints; 19 slew violations left, the worst 348 ps against 320 ps in the store. Register skew 154.3 ps at SS and 86.4 ps at FF. So a full route in a session of its own reads the repair's figures (-67.1 ps after the setup repair), where G7's second route inside the repairing session had read -513.6 ps.
