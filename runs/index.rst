@@ -697,5 +697,15 @@ Each run that decided something is listed here, with a record where there is mor
      -
      - 30,033
      - `place-10.rst`
+   * - K8
+     - trial of ``2fc229f``'s tree stage with a clock buffer at each SRAM's clock pin (P13 database), 4 threads
+     - clock tree, balance, repair and first global route: SRAMs 32.9 to 99.8 ps after their launching registers at FF on the first route; 12,539 hold buffers; not adopted
+     - -58.7 (after the tree's repair)
+     - -1,635
+     - +9.5
+     - 0
+     -
+     - 30,126
+     - `route-5.rst`
 
 Areas count standard cells and macros (14,029 um2 of macros). The DRC column gives the detailed router's own violation count.

@@ -134,3 +134,34 @@ G13r: the repaired placement routed again
 -----------------------------------------
 
 ``make groute`` on G13's database: 14 min, no overflow, 1,501,657 um (28.80% of the tracks). Setup -65.7 ps on 255 endpoints (TNS -3.22 ns), the worst again lane 0's ``window_q`` to ``chunk_q``; ``rf_read`` +6.4 ps; hold -21.5 ps on 24 endpoints; 19 slew violations left, the worst 348 ps against 320 ps in the store. Register skew 154.3 ps at SS and 86.4 ps at FF. So a full route in a session of its own reads the repair's figures (-67.1 ps after the setup repair), where G7's second route inside the repairing session had read -513.6 ps.
+
+K8: a clock buffer at each SRAM's clock pin (trial, not adopted)
+----------------------------------------------------------------
+
+Bank 0's clock path on R6's extraction at FF (a script outside the repository) ends in ``clkbuf_leaf_3_clk``, a BUFx8 at the core's north edge (x 108.9 um) that drives the clock pins of banks 0, 1 and 2 (x 17.3, 50.7 and 66.9 um, each pin on the macro's top corner) and one balance buffer: 89.6 fF on the net, of which the three SRAM pins take 25 fF each, and 137.9 ps of wire delay with 309.5 ps of slew at bank 0's pin. The tree was built and balanced against the M5 estimate, which does not show this.
+
+K8 ran the tree stage with a BUFx12 inserted 1 um outside each SRAM's clock pin after the SRAM-only delay buffers are removed, then the tree repair and the first global route, on P13's placement (4 threads, from a working copy of ``2fc229f`` with that change in ``flow/cts.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - K6 and G12
+     - K8 and its first route
+   * - after the tree's repair: setup, hold buffers
+     - -46.0 ps, 10,124
+     - -58.7 ps, 12,539
+   * - SRAMs after their earliest launching register at SS, after the repair
+     - -20.0 to +63.8 ps
+     - +42.0 to +84.6 ps
+   * - the same at FF on the first route, banks 0, 1, 2
+     - +139.8, +112.4, +84.9 ps
+     - +50.4, +99.8, +71.3 ps
+   * - the same at FF on the first route, the other six SRAMs
+     - -19.7 to +18.0 ps
+     - +32.9 to +47.4 ps
+   * - register skew at SS, FF on the first route
+     - 153.1, 90.6 ps
+     - 155.3, 98.4 ps
+
+The buffer takes the SRAM pins' load off the long wire, which cuts bank 0's routed lateness by 89 ps at FF, but it adds its own delay to every SRAM, and the balance, which can only delay branches, does not bring the SRAMs back ahead: all nine are later than before and the hold repair needs 2,415 more buffers. Not adopted (``flow/cts.tcl`` unchanged). The form that follows from it feeds each SRAM's buffer from an earlier level of the tree, as the plan has it, so that the buffer's delay replaces part of the tree's instead of adding to it.
