@@ -707,5 +707,15 @@ Each run that decided something is listed here, with a record where there is mor
      -
      - 30,126
      - `route-5.rst`
+   * - R9
+     - ``e49185e`` (G13r database)
+     - detailed route, 8 threads: iteration 0 in 1 h 15 min (38.7 GB), iteration 1 in 1 h 38 min (41.9 GB); stopped in iteration 2 when the session ended, no database
+     -
+     -
+     -
+     -
+     - 44,265, then 8,512
+     -
+     - `route-5.rst`
 
 Areas count standard cells and macros (14,029 um2 of macros). The DRC column gives the detailed router's own violation count.

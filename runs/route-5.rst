@@ -165,3 +165,14 @@ K8 ran the tree stage with a BUFx12 inserted 1 um outside each SRAM's clock pin 
      - 155.3, 98.4 ps
 
 The buffer takes the SRAM pins' load off the long wire, which cuts bank 0's routed lateness by 89 ps at FF, but it adds its own delay to every SRAM, and the balance, which can only delay branches, does not bring the SRAMs back ahead: all nine are later than before and the hold repair needs 2,415 more buffers. Not adopted (``flow/cts.tcl`` unchanged). The form that follows from it feeds each SRAM's buffer from an earlier level of the tree, as the plan has it, so that the buffer's delay replaces part of the tree's instead of adding to it.
+
+R9: the route stage on the repaired P13
+---------------------------------------
+
+R9 is ``make route`` of ``e49185e`` on G13r's database, 8 threads:
+
+- iteration 0: 44,265 violations in 1 h 15 min, peak 38.7 GB; 31,790 on M2 (18,594 end-of-line keep-outs, 4,257 shorts), 7,599 on M3. R6 on the unrepaired placement had 44,399, 22,489 on M2;
+- iteration 1: 8,512 violations in 1 h 38 min, peak 41.9 GB; 6,113 on M2 (4,257 end-of-line keep-outs), 1,764 on M3;
+- iteration 2 was at 20% when the working session ended and stopped the run, so R9 has no database.
+
+It falls by a factor of five in its first iteration, but two iterations took 2 h 53 min, so the route does not finish in the issue's four hours. The placement goes back a step: P14's cells (``place-10.rst``) are the first change to route.

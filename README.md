@@ -4,7 +4,7 @@ Adrift-CE is the CSI-RS channel estimator of an NR handset modem, implemented as
 
 <img src="runs/route.png" width="320" alt="layout after one router iteration and fill (R3): eight estimate banks in two columns on the west, result SRAM in the north-east, denoiser between them">
 
-The design is **not signed off**. The outline is frozen with the RTL of commit `5a00112`; the RTL has changed once since, with its reason from the layout (commit `c25c56e`: the register file's read selections written as trees over consecutive entries, [runs/place-9.rst](runs/place-9.rst)). The whole sign-off run F2 of both modes read the R3 layout (one router iteration on the P7 placement): `SIGNOFF FAIL adrift_ce (not signed off): 22 passed; failed: record; open: routing, drc, lvs, slack, clocks, electrical`, with every miss listed in `signoff/pending`. Those misses gather where the router did not finish. The flow has since been reworked at their causes: a placement density derived from the free rows, strips beside the SRAM pin edges cut from the rows, fences for the denoiser and the despreader, M9 straps that give every bank channel both supplies and a clock balance after the tree (commit `ab13c15`); then, since the register file's wiring filled the denoiser fence (up to 92% of the global router's capacity in G6b, and the densest violations of the first router iteration R5), the file's read trees kept over consecutive entries, the synthesis buffers removed before placement and the file placed as an array of entries and bits, which cut its placed nets from 423,000 um (P10) to 108,000 um (P13) and all signal nets by 22% (commit `c25c56e`); and a global route stage in the stock form, one route and the repairs inside an incremental route, which ran to its end on K4 (G10, [runs/grt-3.rst](runs/grt-3.rst)) where the earlier form had stopped (G7). P13 is the current flow's placement and K6 its tree. P13's first global route uses 28.7% of the tracks against 39.5% (G11), and the router's first iteration on it leaves 44,399 violations in 57 minutes against 68,312 in 1 h 44 min (R6, [runs/grt-4.rst](runs/grt-4.rst)). The global route stage now repairs against its first route outside an incremental route, whose route after the repairs had failed on P13 (G11) as on K4 (G7), and a stage of its own routes the repaired placement again from the start: on P13 that reads setup -65.7 ps and hold -21.5 ps with no overflow (G13, G13r, commit `e49185e`, [runs/route-5.rst](runs/route-5.rst)). The route stage runs in one session, since going on from a saved route stopped with DRT-1231 (R7), and the ECO stage first repairs setup by threshold voltage alone, which keeps the route (T1: -191.1 to -158.0 ps on the router's first iteration of the unrepaired P13, the rest needing buffers). The detailed route of the repaired P13 (R9) @@R9@@ No layout of the current flow is routed to the end, so F2's sign-off figures stand.
+The design is **not signed off**. The outline is frozen with the RTL of commit `5a00112`; the RTL has changed once since, with its reason from the layout (commit `c25c56e`: the register file's read selections written as trees over consecutive entries, [runs/place-9.rst](runs/place-9.rst)). The whole sign-off run F2 of both modes read the R3 layout (one router iteration on the P7 placement): `SIGNOFF FAIL adrift_ce (not signed off): 22 passed; failed: record; open: routing, drc, lvs, slack, clocks, electrical`, with every miss listed in `signoff/pending`. Those misses gather where the router did not finish. The flow has since been reworked at their causes: a placement density derived from the free rows, strips beside the SRAM pin edges cut from the rows, fences for the denoiser and the despreader, M9 straps that give every bank channel both supplies and a clock balance after the tree (commit `ab13c15`); then, since the register file's wiring filled the denoiser fence (up to 92% of the global router's capacity in G6b, and the densest violations of the first router iteration R5), the file's read trees kept over consecutive entries, the synthesis buffers removed before placement and the file placed as an array of entries and bits, which cut its placed nets from 423,000 um (P10) to 108,000 um (P13) and all signal nets by 22% (commit `c25c56e`); and a global route stage in the stock form, one route and the repairs inside an incremental route, which ran to its end on K4 (G10, [runs/grt-3.rst](runs/grt-3.rst)) where the earlier form had stopped (G7). P13 is the current flow's placement and K6 its tree. P13's first global route uses 28.7% of the tracks against 39.5% (G11), and the router's first iteration on it leaves 44,399 violations in 57 minutes against 68,312 in 1 h 44 min (R6, [runs/grt-4.rst](runs/grt-4.rst)). The global route stage now repairs against its first route outside an incremental route, whose route after the repairs had failed on P13 (G11) as on K4 (G7), and a stage of its own routes the repaired placement again from the start: on P13 that reads setup -65.7 ps and hold -21.5 ps with no overflow (G13, G13r, commit `e49185e`, [runs/route-5.rst](runs/route-5.rst)). The route stage runs in one session, since going on from a saved route stopped with DRT-1231 (R7), and the ECO stage first repairs setup by threshold voltage alone, which keeps the route (T1: -191.1 to -158.0 ps on the router's first iteration of the unrepaired P13, the rest needing buffers). The detailed route of the repaired P13 (R9) went from 44,265 violations after iteration 0 (1 h 15 min) to 8,512 after iteration 1 (1 h 38 min, peak 41.9 GB) and was still in iteration 2 when this work stopped, so it did not finish. No layout of the current flow is routed to the end, so F2's sign-off figures stand.
 
 ## Targets and results
 
@@ -41,7 +41,7 @@ Closed: the interface specification, the reference model and its checks, the RTL
 
 Open, in the order of the next work:
 
-- A clean detailed route. R9, the route stage on the repaired P13 (G13r, 8 threads): @@R9LIST@@ R6 on the unrepaired placement had 44,399 after iteration 0, 22,489 of them on M2; counted at the cell under each marker, AO221x1 took 1.70 M2 violations a cell and AO32x1 0.64, against 0.17 to 0.27 for AO22x1, AO21x1 and the scan flops ([runs/route-5.rst](runs/route-5.rst)). P14, the flow with those cells and OA33x2 and OA222x2 barred from synthesis, uses 4.9% less wire at its first global route and meets setup after its tree (+3.6 ps against -46.0 ps), but its read paths are 47 ps slower at the first route; its router iteration has not run, so it is not adopted ([runs/place-10.rst](runs/place-10.rst)). A route that does not finish in about four hours sends the flow back to placement.
+- A clean detailed route. R9, the route stage on the repaired P13 (G13r, 8 threads): iteration 0 left 44,265 violations in 1 h 15 min at a peak of 38.7 GB, 31,790 of them on M2 (18,594 end-of-line keep-outs); iteration 1 left 8,512 (4,257 M2 end-of-line keep-outs) in 1 h 38 min at 41.9 GB; the run was stopped in iteration 2 when this work ended, 3 h 20 min after it started, so it has no result database. A route of this placement therefore takes more than the four hours that the issue allows, and must start early in a session. R6 on the unrepaired placement had 44,399 after iteration 0, 22,489 of them on M2; counted at the cell under each marker, AO221x1 took 1.70 M2 violations a cell and AO32x1 0.64, against 0.17 to 0.27 for AO22x1, AO21x1 and the scan flops ([runs/route-5.rst](runs/route-5.rst)). P14, the flow with those cells and OA33x2 and OA222x2 barred from synthesis, uses 4.9% less wire at its first global route and meets setup after its tree (+3.6 ps against -46.0 ps), but its read paths are 47 ps slower at the first route; its router iteration has not run, so it is not adopted ([runs/place-10.rst](runs/place-10.rst)). A route that does not finish in about four hours sends the flow back to placement.
 - Setup: -65.7 ps on 255 endpoints at the repaired global route (G13r), the worst on lane 0's `window_q` to `chunk_q`; K6 after the tree left smoothing's `present_q` to its band sums too. Threshold voltage alone took the unrepaired route's extraction from -191.1 to -158.0 ps (T1); each remaining class is to be read at its cause on the routed extraction.
 - The clock tree and the SRAMs: register skew 154.3 ps at SS and 86.4 ps at FF at the repaired global route (G13r). With routed wires banks 0, 1 and 2 are clocked 116.6, 88.7 and 47.9 ps after their earliest launching register at SS (G12), since one leaf buffer at the core's north edge drives their three clock pins, 25 fF each, over about 90 um (138 ps of wire delay and 310 ps of slew at bank 0's pin at FF on R6's extraction). A buffer at each SRAM's clock pin (K8) cut bank 0's lateness at FF from 139.8 to 50.4 ps on the first route but made all nine SRAMs later and needed 2,415 more hold buffers, so it is not adopted; the next form takes each SRAM's clock from an earlier level of the tree, as the plan has it.
 - Hold buffers: 10,124 at the tree (K6) and 1,299 more at global route (G13). Read before the repair on K6, the 15 ps margin of the tree stage asks 80.3 ns of delay, 33.0 ns of it at scan inputs (15.5 ns at a 5 ps margin), 28.9 ns at data inputs, of which 258 are the ingress port register at about -87 ps each, and 16.0 ns at SRAM inputs ([runs/route-5.rst](runs/route-5.rst)). The tree stage's margin, the port register's clock and the SRAM clock are the causes to work on.
