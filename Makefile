@@ -10,16 +10,16 @@ export BUILD_DIR := $(BUILD)
 export PLACE_TIMING ?= 1
 PYTHON_EXE ?= python3
 
-# The platform overwrites DONT_USE_CELLS, so the list goes on the command line. It frees the scan
-# flops and clock gates and bars DFFHQx4, which has no scan twin.
-DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
+# The platform overwrites DONT_USE_CELLS, so the list (flow/dont_use.txt, which the resizer reads
+# too) goes on the command line.
+DONT_USE := $(shell grep -v '^\#' flow/dont_use.txt)
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
   WORK_HOME=$(BUILD)/orfs NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)'
 ORFS_RESULTS := $(BUILD)/orfs/results/asap7/adrift_ce/base
 OPENROAD := openroad -exit -no_splash -threads $(THREADS)
-COMMON := flow/load.tcl constraints/adrift_ce.sdc
+COMMON := flow/load.tcl flow/dont_use.txt constraints/adrift_ce.sdc
 
 .PHONY: synth floorplan pdn scan place tree cts grt groute route eco gds views check-views ci signoff signoff-early grt-usage check-floorplan clean-flow FORCE
 
@@ -32,7 +32,7 @@ $(BUILD)/stamps/$(1).sha: FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call stamp,synth,$(RTL) design.json flow/config.mk constraints/adrift_ce.sdc))
+$(eval $(call stamp,synth,$(RTL) design.json flow/config.mk flow/dont_use.txt constraints/adrift_ce.sdc))
 $(eval $(call stamp,floorplan,flow/floorplan.tcl $(COMMON)))
 $(eval $(call stamp,pdn,flow/pdn.tcl $(COMMON)))
 $(eval $(call stamp,scan,flow/scan.tcl $(COMMON)))

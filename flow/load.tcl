@@ -111,5 +111,14 @@ proc load_stage {database} {
   read_db $database
   read_constraints
   source $platform_dir/setRC.tcl
-  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
+  # The same list as synthesis (flow/dont_use.txt).
+  set list [open flow/dont_use.txt]
+  set cells {}
+  foreach line [split [read $list] \n] {
+    if {![string match #* $line]} {
+      lappend cells {*}$line
+    }
+  }
+  close $list
+  set_dont_use $cells
 }
