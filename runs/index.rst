@@ -717,5 +717,45 @@ Each run that decided something is listed here, with a record where there is mor
      - 44,265, then 8,512
      -
      - `route-5.rst`
+   * - P15
+     - ``98ebcd2``
+     - placement from synthesis, empty build folder, 8 threads: 46 min; repeats P14
+     - +7.6
+     - 0
+     - +11.6 (ideal clock)
+     -
+     -
+     - 28,676
+     - `place-11.rst`
+   * - K9
+     - ``98ebcd2``
+     - clock tree (1 h 22 min), balance and repair, 8 threads; repeats K7; register skew 142.7 ps at SS, 86.9 ps at FF
+     - +3.6
+     - 0
+     - -26.6 (74 endpoints)
+     -
+     -
+     - 30,033
+     - `place-11.rst`
+   * - G15
+     - ``98ebcd2``
+     - first global route, 8 threads: 1,419,998 um, 27.08% of the tracks, repeats G14; setup repair against it -141.0 to -8.5 ps (11 endpoints), 1,440 hold buffers; the stage in 30 min; after the repairs, at placement parasitics: setup -30.5 ps (32 endpoints), hold -40.6 ps
+     - -168.0 (first route)
+     - -26,779
+     - -72.4
+     - 0
+     -
+     - 30,033
+     - `place-11.rst`
+   * - K10
+     - trial of ``98ebcd2``'s tree stage with the SRAM clock pins hung on the register tree (``flow/sram_clock.tcl``), 6 threads
+     - first run stopped with EST-0104 after choosing taps, two of them behind a clock gate; the corrected attach step checked on K9's tree: SRAMs -11.4 to +64.9 ps after their earliest launching register, against up to +95.0 at FF in K9; not adopted
+     -
+     -
+     -
+     -
+     -
+     -
+     - `tree-3.rst`
 
 Areas count standard cells and macros (14,029 um2 of macros). The DRC column gives the detailed router's own violation count.

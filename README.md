@@ -4,31 +4,31 @@ Adrift-CE is the CSI-RS channel estimator of an NR handset modem, implemented as
 
 <img src="runs/route.png" width="320" alt="layout after one router iteration and fill (R3): eight estimate banks in two columns on the west, result SRAM in the north-east, denoiser between them">
 
-The design is **not signed off**. The outline is frozen with the RTL of commit `5a00112`; the RTL has changed once since, with its reason from the layout (commit `c25c56e`: the register file's read selections written as trees over consecutive entries, [runs/place-9.rst](runs/place-9.rst)). The whole sign-off run F2 of both modes read the R3 layout (one router iteration on the P7 placement): `SIGNOFF FAIL adrift_ce (not signed off): 22 passed; failed: record; open: routing, drc, lvs, slack, clocks, electrical`, with every miss listed in `signoff/pending`. Those misses gather where the router did not finish. The flow has since been reworked at their causes: a placement density derived from the free rows, strips beside the SRAM pin edges cut from the rows, fences for the denoiser and the despreader, M9 straps that give every bank channel both supplies and a clock balance after the tree (commit `ab13c15`); then, since the register file's wiring filled the denoiser fence (up to 92% of the global router's capacity in G6b, and the densest violations of the first router iteration R5), the file's read trees kept over consecutive entries, the synthesis buffers removed before placement and the file placed as an array of entries and bits, which cut its placed nets from 423,000 um (P10) to 108,000 um (P13) and all signal nets by 22% (commit `c25c56e`); and a global route stage in the stock form, one route and the repairs inside an incremental route, which ran to its end on K4 (G10, [runs/grt-3.rst](runs/grt-3.rst)) where the earlier form had stopped (G7). P13 is the current flow's placement and K6 its tree. P13's first global route uses 28.7% of the tracks against 39.5% (G11), and the router's first iteration on it leaves 44,399 violations in 57 minutes against 68,312 in 1 h 44 min (R6, [runs/grt-4.rst](runs/grt-4.rst)). The global route stage now repairs against its first route outside an incremental route, whose route after the repairs had failed on P13 (G11) as on K4 (G7), and a stage of its own routes the repaired placement again from the start: on P13 that reads setup -65.7 ps and hold -21.5 ps with no overflow (G13, G13r, commit `e49185e`, [runs/route-5.rst](runs/route-5.rst)). The route stage runs in one session, since going on from a saved route stopped with DRT-1231 (R7), and the ECO stage first repairs setup by threshold voltage alone, which keeps the route (T1: -191.1 to -158.0 ps on the router's first iteration of the unrepaired P13, the rest needing buffers). The detailed route of the repaired P13 (R9) went from 44,265 violations after iteration 0 (1 h 15 min) to 8,512 after iteration 1 (1 h 38 min, peak 41.9 GB) and was still in iteration 2 when this work stopped, so it did not finish. No layout of the current flow is routed to the end, so F2's sign-off figures stand.
+The design is **not signed off**. The outline is frozen with the RTL of commit `5a00112`; the RTL has changed once since, with its reason from the layout (commit `c25c56e`: the register file's read selections written as trees over consecutive entries, [runs/place-9.rst](runs/place-9.rst)). The whole sign-off run F2 of both modes read the R3 layout (one router iteration on the P7 placement): `SIGNOFF FAIL adrift_ce (not signed off): 22 passed; failed: record; open: routing, drc, lvs, slack, clocks, electrical`, with every miss listed in `signoff/pending`. Those misses gather where the router did not finish. The flow has since been reworked at their causes: a placement density derived from the free rows, strips beside the SRAM pin edges cut from the rows, fences for the denoiser and the despreader, M9 straps that give every bank channel both supplies and a clock balance after the tree (commit `ab13c15`); then, since the register file's wiring filled the denoiser fence (up to 92% of the global router's capacity in G6b, and the densest violations of the first router iteration R5), the file's read trees kept over consecutive entries, the synthesis buffers removed before placement and the file placed as an array of entries and bits, which cut its placed nets from 423,000 um (P10) to 108,000 um (P13) and all signal nets by 22% (commit `c25c56e`); and a global route stage in the stock form, one route and the repairs inside an incremental route, which ran to its end on K4 (G10, [runs/grt-3.rst](runs/grt-3.rst)) where the earlier form had stopped (G7). P13 is the current flow's placement and K6 its tree. P13's first global route uses 28.7% of the tracks against 39.5% (G11), and the router's first iteration on it leaves 44,399 violations in 57 minutes against 68,312 in 1 h 44 min (R6, [runs/grt-4.rst](runs/grt-4.rst)). The global route stage now repairs against its first route outside an incremental route, whose route after the repairs had failed on P13 (G11) as on K4 (G7), and a stage of its own routes the repaired placement again from the start: on P13 that reads setup -65.7 ps and hold -21.5 ps with no overflow (G13, G13r, commit `e49185e`, [runs/route-5.rst](runs/route-5.rst)). The route stage runs in one session, since going on from a saved route stopped with DRT-1231 (R7), and the ECO stage first repairs setup by threshold voltage alone, which keeps the route (T1: -191.1 to -158.0 ps on the router's first iteration of the unrepaired P13, the rest needing buffers). The detailed route of the repaired P13 (R9) went from 44,265 violations after iteration 0 (1 h 15 min) to 8,512 after iteration 1 (1 h 38 min, peak 41.9 GB) and was still in iteration 2 when this work stopped, so it did not finish. No layout of the current flow is routed to the end, so F2's sign-off figures stand. Commit `98ebcd2` bars AO221, AO32, OA33 and OA222 cells from synthesis and the resizer, the cells that carried the most M2 violations of R6, as the trial P14 did. The build folder was empty, so the flow ran again from synthesis: its placement and tree (P15, K9) repeat P14 and K7 to the figure, and its first global route (G15) repeats G14's, 1,419,998 um and 27.08% of the tracks against P13's 1,493,393 um and 28.65%; the global route stage's setup repair took that route from -141.0 to -8.5 ps, where P13's had stopped at -67.1 ps (G13), and inserted 1,440 hold buffers, in 30 minutes against 1 h 14 min; the detailed route of this flow has not run ([runs/place-11.rst](runs/place-11.rst)).
 
 ## Targets and results
 
-Run names refer to the table in [runs/index.rst](runs/index.rst). P7 and K1 ran the flow of commit `c3506e8`, G3 that of `eab5af6`, R3, F1 and F2 that of `6f221b4`, P8, K2, G4 and R4 that of `8cd45c9`, and P9, K3, P10 and K4 that of `ab13c15` (P9 and K3 with its first forms of the fences and the balance, described in their records), G7, G8, G9 and R5 that of `cc88c76` (G9 a trial form of the global route stage, R5 on G6b's database), all these on the RTL of `5a00112` and P7's synthesis; G10, a trial of the global route stage's stock form on K4's database; B4, P12q, P13q and P13 that of `c25c56e`, and K6, G11 and R6 that of `d62dcca`, whose placement stage is the same (R6 on G11's first route); R7 that of `63fb030` on R6's database; G12 that of `2a0fd3b`; R8 that of `bc06a49`; T1, a trial of the ECO's first step of `504b252` on R6's database; G13, G13r and R9 that of `e49185e` on K6; P14, K7 and G14 a trial of `2a0fd3b` with AO221, AO32, OA33 and OA222 cells barred from synthesis ([runs/place-10.rst](runs/place-10.rst)); K8, a trial of the tree stage of `2fc229f` with a clock buffer at each SRAM's clock pin ([runs/route-5.rst](runs/route-5.rst)). The sign-off figures are F2's on the R3 layout, the function figures B2's (`signoff --only design,bench`, then `--only coverage,mutants` on `5a00112`) and B3's (the same on `aba41e8`, whose RTL differs only in assertion code, which now waits for the first reset; 85 random-start runs of the bench are clean).
+Run names refer to the table in [runs/index.rst](runs/index.rst). P7 and K1 ran the flow of commit `c3506e8`, G3 that of `eab5af6`, R3, F1 and F2 that of `6f221b4`, P8, K2, G4 and R4 that of `8cd45c9`, and P9, K3, P10 and K4 that of `ab13c15` (P9 and K3 with its first forms of the fences and the balance, described in their records), G7, G8, G9 and R5 that of `cc88c76` (G9 a trial form of the global route stage, R5 on G6b's database), all these on the RTL of `5a00112` and P7's synthesis; G10, a trial of the global route stage's stock form on K4's database; B4, P12q, P13q and P13 that of `c25c56e`, and K6, G11 and R6 that of `d62dcca`, whose placement stage is the same (R6 on G11's first route); R7 that of `63fb030` on R6's database; G12 that of `2a0fd3b`; R8 that of `bc06a49`; T1, a trial of the ECO's first step of `504b252` on R6's database; G13, G13r and R9 that of `e49185e` on K6; P14, K7 and G14 a trial of `2a0fd3b` with AO221, AO32, OA33 and OA222 cells barred from synthesis ([runs/place-10.rst](runs/place-10.rst)); K8, a trial of the tree stage of `2fc229f` with a clock buffer at each SRAM's clock pin ([runs/route-5.rst](runs/route-5.rst)); P15, K9 and G15 that of `98ebcd2`, and K10 a trial of its tree stage with the SRAM clock pins taken off the clock net before the tree and hung on the register tree after it ([runs/tree-3.rst](runs/tree-3.rst)). The sign-off figures are F2's on the R3 layout, the function figures B2's (`signoff --only design,bench`, then `--only coverage,mutants` on `5a00112`) and B3's (the same on `aba41e8`, whose RTL differs only in assertion code, which now waits for the first reset; 85 random-start runs of the bench are clean).
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| clock, setup at SS, 5% OCV, 27 ps uncertainty | 904.2 ps, WNS >= 0 | -108.1 ps, 240 endpoints, TNS -7.171 ns on the one-iteration route (F2); current flow: -23.9 ps, 10 endpoints, at placement (P13), -46.0 ps, 81 endpoints, TNS -1.631 ns, after the tree and repair (K6); the global route stage's form on K4: -72.5 ps after its repairs (G10); -65.7 ps, 255 endpoints, TNS -3.220 ns on the repaired P13 routed again (G13r) | F2, P13, K6, G10, G13r | not met |
-| setup at placement | WNS no worse than -45 ps | +5.9 ps (P7), -23.9 ps (P13, current flow) | P7, P13 | met |
-| register file read (`rf_read`) | one cycle | -71.3 ps on the one-iteration route (R3); current flow: +25.8 ps at placement (P13), +14.0 ps after the tree and repair (K6), +6.4 ps at the repaired global route (G13r) | R3, P13, K6, G13r | not met (no route) |
-| hold at SS and FF | met | -4.7 ps, 3 endpoints at SS and 6 at FF, on the one-iteration route (F2); current flow: +9.9 ps after repair with 10,124 hold buffers (K6), against 16,169 after K2; +1.5 ps after the global route stage's repairs on K4 (G10); -21.5 ps on 24 endpoints at the repaired global route of P13 (G13r), whose repair inserted 1,299 more hold buffers (G13) | F2, K6, G10, G13, G13r | not met |
-| clock skew at the registers | about a tenth of the period | 185.3 ps at SS, 112.3 ps at FF on the one-iteration route (R3); port register skew 50.2 ps against sign-off's 45.2 ps, clock slew 65.3 ps against 60 ps at TT on 25 pins (F2); current flow: 141.5 ps at SS, 92.1 ps at FF with the file placed as an array (K6), against 170.0 and 112.4 ps on P10 (K4); K4's grew to 225.7 ps at SS with routed clock wires (G10); K6's to 154.3 ps at SS and 86.4 ps at FF at the repaired global route (G13r) | R3, F2, K4, K6, G10, G13r | not met |
-| SRAM clock against its launching registers | SRAM ahead (plan) | 75 to 139 ps after at SS (G3); current flow: from 20.0 ps ahead to 63.8 ps after at SS, 29.4 ps ahead to 85.2 ps after at FF, banks 0 and 1 the latest (K6); with routed wires banks 0, 1 and 2 at 116.6, 88.7 and 47.9 ps after at SS (G12), since one leaf buffer drives their clock pins, 25 fF each, over about 90 um | G3, K6, G12 | not met as planned |
+| clock, setup at SS, 5% OCV, 27 ps uncertainty | 904.2 ps, WNS >= 0 | -108.1 ps, 240 endpoints, TNS -7.171 ns on the one-iteration route (F2); current flow: -23.9 ps, 10 endpoints, at placement (P13), -46.0 ps, 81 endpoints, TNS -1.631 ns, after the tree and repair (K6); the global route stage's form on K4: -72.5 ps after its repairs (G10); -65.7 ps, 255 endpoints, TNS -3.220 ns on the repaired P13 routed again (G13r); the flow of `98ebcd2`, with the five- and six-input AO and OA cells barred: +3.6 ps after the tree and repair (K9), -168.0 ps, 1,069 endpoints, at its first global route before repair (G15) | F2, P13, K6, G10, G13r, K9, G15 | not met |
+| setup at placement | WNS no worse than -45 ps | +5.9 ps (P7), -23.9 ps (P13, current flow); +7.6 ps with those cells barred (P15) | P7, P13, P15 | met |
+| register file read (`rf_read`) | one cycle | -71.3 ps on the one-iteration route (R3); current flow: +25.8 ps at placement (P13), +14.0 ps after the tree and repair (K6), +6.4 ps at the repaired global route (G13r); with those cells barred: +34.3 ps at placement (P15), +12.3 ps after the tree and repair (K9), -129.5 ps at the first global route before repair (G15) | R3, P13, K6, G13r, P15, K9, G15 | not met (no route) |
+| hold at SS and FF | met | -4.7 ps, 3 endpoints at SS and 6 at FF, on the one-iteration route (F2); current flow: +9.9 ps after repair with 10,124 hold buffers (K6), against 16,169 after K2; +1.5 ps after the global route stage's repairs on K4 (G10); -21.5 ps on 24 endpoints at the repaired global route of P13 (G13r), whose repair inserted 1,299 more hold buffers (G13); with those cells barred: -26.6 ps on 74 endpoints after the tree's repair (K9, RSZ-0064), -72.4 ps at the first global route before repair (G15) | F2, K6, G10, G13, G13r, K9, G15 | not met |
+| clock skew at the registers | about a tenth of the period | 185.3 ps at SS, 112.3 ps at FF on the one-iteration route (R3); port register skew 50.2 ps against sign-off's 45.2 ps, clock slew 65.3 ps against 60 ps at TT on 25 pins (F2); current flow: 141.5 ps at SS, 92.1 ps at FF with the file placed as an array (K6), against 170.0 and 112.4 ps on P10 (K4); K4's grew to 225.7 ps at SS with routed clock wires (G10); K6's to 154.3 ps at SS and 86.4 ps at FF at the repaired global route (G13r); with those cells barred: 142.7 ps at SS and 86.9 ps at FF after the tree (K9), 143.6 and 92.1 ps at the first global route (G15) | R3, F2, K4, K6, G10, G13r, K9, G15 | not met |
+| SRAM clock against its launching registers | SRAM ahead (plan) | 75 to 139 ps after at SS (G3); current flow: from 20.0 ps ahead to 63.8 ps after at SS, 29.4 ps ahead to 85.2 ps after at FF, banks 0 and 1 the latest (K6); with routed wires banks 0, 1 and 2 at 116.6, 88.7 and 47.9 ps after at SS (G12), since one leaf buffer drives their clock pins, 25 fF each, over about 90 um; with those cells barred, at the first global route: banks 0, 1 and 2 at 119.3, 97.0 and 67.7 ps after their earliest launching register at SS (G15) | G3, K6, G12, G15 | not met as planned |
 | lane latency | at most 7 cycles | 6 cycles (`rtl/bfly_lane.sv`, checked by an assertion in every bench run) | B2 | met |
 | read latency | at most 4 cycles | 3 cycles, checked on every read in every bench run | B2 | met |
 | occasion latency, 32 ports, four antennas | 40,000 cycles and 60 us | 30,753 cycles, 27.8 us | B2 | met |
 | coverage | 90% of lines and branches | 100% and 100% | B2 | met |
 | mutants | at their bars | 100% of the general set, 95% of the control set; the survivor (reset value of `band_valid_q`) proved unobservable at smoothing's ports by `tests/formal/band_valid_reset.py` | B2, B3 | met |
 | utilisation and outline | 48% in a 1.25:1 rectangle | 48.1% of a 213.408 x 265.680 um core (1.245:1) at the floorplan, 52.7% on the routed layout (F2); 50.7% after placement in the current flow (P13) | F2, P13 | met at the floorplan |
-| SLVT share | at most 28% of cells | 3.7% at global route (G3); 5.9% after placement and 6.7% after the tree and repair in the current flow (P13, K6); 7.7% after the global route repairs (G13) | G3, P13, K6, G13 | met |
-| cells | about 52,000 (estimate) | 97,903 synthesized at `5a00112`, 121,362 at global route (G3); current flow: 106,020 synthesized with the register file's kept trees (`c25c56e`), 103,034 placed once the synthesis buffers are removed and placement has buffered again (P13), 116,857 after the tree and repair (K6), 118,736 after the global route repairs (G13) | G3, P13, K6, G13 | plan corrected |
+| SLVT share | at most 28% of cells | 3.7% at global route (G3); 5.9% after placement and 6.7% after the tree and repair in the current flow (P13, K6); 7.7% after the global route repairs (G13); 4.7% after placement and 5.0% after the tree with those cells barred (P15, K9) | G3, P13, K6, G13, P15, K9 | met |
+| cells | about 52,000 (estimate) | 97,903 synthesized at `5a00112`, 121,362 at global route (G3); current flow: 106,020 synthesized with the register file's kept trees (`c25c56e`), 103,034 placed once the synthesis buffers are removed and placement has buffered again (P13), 116,857 after the tree and repair (K6), 118,736 after the global route repairs (G13); with those cells barred: 105,064 placed (P15), 119,173 after the tree and repair (K9) | G3, P13, K6, G13, P15, K9 | plan corrected |
 | scan | 16 chains, every flop | 16 chains of 703 or 704 flops, 11,252 flops, flushed in simulation after the tree, after global route and on the routed netlist (17 passed, 0 failed), and on the current RTL's netlist after the tree (K6) | V2, V3, F2, V4 | met |
 | no control output unknown after reset | four-state simulation | 22 passed, 0 failed on the netlists after the tree, after global route and on the routed netlist, and on the current RTL's netlist after the tree (K6) | V2, V3, F2, V4 | met |
-| global route | no overflow | 0 overflow, 32.1% of the tracks (G3); current flow: first route 0 overflow after 3 extra iterations, 28.7% of the tracks, 1,493,393 um, mean usage of M2 to M7 57.2% with 1 bin at 85% of capacity or more, against 66.9% and 44 bins on P10 (G11, G6b, [runs/grt-4.rst](runs/grt-4.rst)); the stage's form ran to its end on K4 with 2 overflowing edges after its repairs (G10), on P13 its incremental route after the repairs wrapped the overflow counters and stopped the stage (G11); the current stages, repairs outside an incremental route and the repaired placement routed again: 0 overflow, 28.80% of the tracks (G13r) | G3, G6b, G10, G11, G13r | met |
+| global route | no overflow | 0 overflow, 32.1% of the tracks (G3); current flow: first route 0 overflow after 3 extra iterations, 28.7% of the tracks, 1,493,393 um, mean usage of M2 to M7 57.2% with 1 bin at 85% of capacity or more, against 66.9% and 44 bins on P10 (G11, G6b, [runs/grt-4.rst](runs/grt-4.rst)); the stage's form ran to its end on K4 with 2 overflowing edges after its repairs (G10), on P13 its incremental route after the repairs wrapped the overflow counters and stopped the stage (G11); the current stages, repairs outside an incremental route and the repaired placement routed again: 0 overflow, 28.80% of the tracks (G13r); with those cells barred, the first route: 0 overflow, 27.08% of the tracks, 1,419,998 um (G15, as the trial G14) | G3, G6b, G10, G11, G13r, G15 | met |
 | routing layers | signals M1 to M7 | signals on M2 to M7, clock on M4 to M7 in global route | G3 | met in global route |
 | static IR drop | 3% per rail | VDD 1.62% (11.3 mV), VSS 2.77% (19.4 mV, beside estimate bank 0) at 94.2 mW (TT), supplies fed over their M9 pins; the current flow's straps, which give every bank channel both supplies, are not yet measured | F2 | met, VSS with 0.23 points to spare |
 | DRC, LVS, antennas | clean | router: 68,688 violations after its first iteration (R3); current flow: 44,399 after the first iteration in 57 min on P13's first global route (R6), against 68,312 in 1 h 44 min on P10's (R5), now mostly M2 pin access over the register-file array; sign-off routing check on R3: 55,631 markers in 40 rule items and 10,156 shorts, no open net; deck: 23 rules, 1,730 markers in 119 of 594 windows; LVS: 2,849 shorts; antennas: the kit has no rules for sign-off, 0 at global route | R3, F2, R5, R6 | not met |
@@ -41,7 +41,7 @@ Closed: the interface specification, the reference model and its checks, the RTL
 
 Open, in the order of the next work:
 
-- A clean detailed route. R9, the route stage on the repaired P13 (G13r, 8 threads): iteration 0 left 44,265 violations in 1 h 15 min at a peak of 38.7 GB, 31,790 of them on M2 (18,594 end-of-line keep-outs); iteration 1 left 8,512 (4,257 M2 end-of-line keep-outs) in 1 h 38 min at 41.9 GB; the run was stopped in iteration 2 when this work ended, 3 h 20 min after it started, so it has no result database. A route of this placement therefore takes more than the four hours that the issue allows, and must start early in a session. R6 on the unrepaired placement had 44,399 after iteration 0, 22,489 of them on M2; counted at the cell under each marker, AO221x1 took 1.70 M2 violations a cell and AO32x1 0.64, against 0.17 to 0.27 for AO22x1, AO21x1 and the scan flops ([runs/route-5.rst](runs/route-5.rst)). P14, the flow with those cells and OA33x2 and OA222x2 barred from synthesis, uses 4.9% less wire at its first global route and meets setup after its tree (+3.6 ps against -46.0 ps), but its read paths are 47 ps slower at the first route; its router iteration has not run, so it is not adopted ([runs/place-10.rst](runs/place-10.rst)). A route that does not finish in about four hours sends the flow back to placement.
+- A clean detailed route. R9, the route stage on the repaired P13 (G13r, 8 threads): iteration 0 left 44,265 violations in 1 h 15 min at a peak of 38.7 GB, 31,790 of them on M2 (18,594 end-of-line keep-outs); iteration 1 left 8,512 (4,257 M2 end-of-line keep-outs) in 1 h 38 min at 41.9 GB; the run was stopped in iteration 2 when this work ended, 3 h 20 min after it started, so it has no result database. A route of this placement therefore takes more than the four hours that the issue allows, and must start early in a session. R6 on the unrepaired placement had 44,399 after iteration 0, 22,489 of them on M2; counted at the cell under each marker, AO221x1 took 1.70 M2 violations a cell and AO32x1 0.64, against 0.17 to 0.27 for AO22x1, AO21x1 and the scan flops ([runs/route-5.rst](runs/route-5.rst)). P14, the flow with those cells and OA33x2 and OA222x2 barred from synthesis, uses 4.9% less wire at its first global route and meets setup after its tree (+3.6 ps against -46.0 ps), but its read paths are 47 ps slower at the first route ([runs/place-10.rst](runs/place-10.rst)). The flow now bars them (`98ebcd2`, P15, K9, G15); the router's iteration counts on it, against R9's, are the next measure, and the route must start early in a session. A route that does not finish in about four hours sends the flow back to placement.
 - Setup: -65.7 ps on 255 endpoints at the repaired global route (G13r), the worst on lane 0's `window_q` to `chunk_q`; K6 after the tree left smoothing's `present_q` to its band sums too. Threshold voltage alone took the unrepaired route's extraction from -191.1 to -158.0 ps (T1); each remaining class is to be read at its cause on the routed extraction.
 - The clock tree and the SRAMs: register skew 154.3 ps at SS and 86.4 ps at FF at the repaired global route (G13r). With routed wires banks 0, 1 and 2 are clocked 116.6, 88.7 and 47.9 ps after their earliest launching register at SS (G12), since one leaf buffer at the core's north edge drives their three clock pins, 25 fF each, over about 90 um (138 ps of wire delay and 310 ps of slew at bank 0's pin at FF on R6's extraction). A buffer at each SRAM's clock pin (K8) cut bank 0's lateness at FF from 139.8 to 50.4 ps on the first route but made all nine SRAMs later and needed 2,415 more hold buffers, so it is not adopted; the next form takes each SRAM's clock from an earlier level of the tree, as the plan has it.
 - Hold buffers: 10,124 at the tree (K6) and 1,299 more at global route (G13). Read before the repair on K6, the 15 ps margin of the tree stage asks 80.3 ns of delay, 33.0 ns of it at scan inputs (15.5 ns at a 5 ps margin), 28.9 ns at data inputs, of which 258 are the ingress port register at about -87 ps each, and 16.0 ns at SRAM inputs ([runs/route-5.rst](runs/route-5.rst)). The tree stage's margin, the port register's clock and the SRAM clock are the causes to work on.
