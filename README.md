@@ -43,7 +43,7 @@ Open, in the order of the next work:
 
 - A clean detailed route. R9, the route stage on the repaired P13 (G13r, 8 threads): iteration 0 left 44,265 violations in 1 h 15 min at a peak of 38.7 GB, 31,790 of them on M2 (18,594 end-of-line keep-outs); iteration 1 left 8,512 (4,257 M2 end-of-line keep-outs) in 1 h 38 min at 41.9 GB; the run was stopped in iteration 2 when this work ended, 3 h 20 min after it started, so it has no result database. A route of this placement therefore takes more than the four hours that the issue allows, and must start early in a session. R6 on the unrepaired placement had 44,399 after iteration 0, 22,489 of them on M2; counted at the cell under each marker, AO221x1 took 1.70 M2 violations a cell and AO32x1 0.64, against 0.17 to 0.27 for AO22x1, AO21x1 and the scan flops ([runs/route-5.rst](runs/route-5.rst)). P14, the flow with those cells and OA33x2 and OA222x2 barred from synthesis, uses 4.9% less wire at its first global route and meets setup after its tree (+3.6 ps against -46.0 ps), but its read paths are 47 ps slower at the first route ([runs/place-10.rst](runs/place-10.rst)). The flow now bars them (`98ebcd2`, P15, K9, G15); the router's iteration counts on it, against R9's, are the next measure, and the route must start early in a session. A route that does not finish in about four hours sends the flow back to placement.
 - Setup: -65.7 ps on 255 endpoints at the repaired global route (G13r), the worst on lane 0's `window_q` to `chunk_q`; K6 after the tree left smoothing's `present_q` to its band sums too. Threshold voltage alone took the unrepaired route's extraction from -191.1 to -158.0 ps (T1); each remaining class is to be read at its cause on the routed extraction.
-- The clock tree and the SRAMs: register skew 154.3 ps at SS and 86.4 ps at FF at the repaired global route (G13r). With routed wires banks 0, 1 and 2 are clocked 116.6, 88.7 and 47.9 ps after their earliest launching register at SS (G12), since one leaf buffer at the core's north edge drives their three clock pins, 25 fF each, over about 90 um (138 ps of wire delay and 310 ps of slew at bank 0's pin at FF on R6's extraction). A buffer at each SRAM's clock pin (K8) cut bank 0's lateness at FF from 139.8 to 50.4 ps on the first route but made all nine SRAMs later and needed 2,415 more hold buffers, so it is not adopted; the next form takes each SRAM's clock from an earlier level of the tree, as the plan has it.
+- The clock tree and the SRAMs: register skew 154.3 ps at SS and 86.4 ps at FF at the repaired global route (G13r). With routed wires banks 0, 1 and 2 are clocked 116.6, 88.7 and 47.9 ps after their earliest launching register at SS (G12), since one leaf buffer at the core's north edge drives their three clock pins, 25 fF each, over about 90 um (138 ps of wire delay and 310 ps of slew at bank 0's pin at FF on R6's extraction). A buffer at each SRAM's clock pin (K8) cut bank 0's lateness at FF from 139.8 to 50.4 ps on the first route but made all nine SRAMs later and needed 2,415 more hold buffers, so it is not adopted. The next form, `flow/sram_clock.tcl`, takes the SRAM clock pins off the clock net before the tree and hangs each on the register tree afterwards behind a buffer of its own, from a tap found through buffers only (its first run, K10, had taken two taps behind a clock gate); checked on K9's tree it brings the SRAMs to within about 12 ps of their earliest launching register at FF, banks 1 and 2 excepted (64.9 and 34.8 ps), against up to 95.0 ps late; no stage calls it until a whole tree stage with it has run ([runs/tree-3.rst](runs/tree-3.rst)).
 - Hold buffers: 10,124 at the tree (K6) and 1,299 more at global route (G13). Read before the repair on K6, the 15 ps margin of the tree stage asks 80.3 ns of delay, 33.0 ns of it at scan inputs (15.5 ns at a 5 ps margin), 28.9 ns at data inputs, of which 258 are the ingress port register at about -87 ps each, and 16.0 ns at SRAM inputs ([runs/route-5.rst](runs/route-5.rst)). The tree stage's margin, the port register's clock and the SRAM clock are the causes to work on.
 - The timing ECO stage (`flow/eco.tcl`, `make eco`): extraction, setup by threshold voltage (`flow/vt_swap.tcl`, tried on R6 as T1), then, only where setup, hold or an electrical limit is still missed, repair at SS and FF, legalisation with unchanged cells locked, the nets of changed cells routed again, antenna repair and fill. Its repair part ran on R4's database up to its incremental global route (setup -88.3 to 0.0 ps by the resizer's figure with 430 resizes); that incremental route is the kind that failed in G7 and G11, and the new detailed route after it costs about as much as the route stage, since the router's iteration 0 routes every net anew (R7). F2's misses stand in `signoff/pending` (setup, hold, slew, routing, LVS shorts, 23 DRC rules, port register skew, clock slew).
 - Static IR drop: VSS dropped 2.77% against 3% in F2, at the far end of the west bank channel, where the VSS strap overhung the bank halo and got no via stack. The M9 straps now alternate every 5.4 um, so every bank channel holds one of each net; the drop has not been measured on a layout of the current flow.
