@@ -747,6 +747,16 @@ Each run that decided something is listed here, with a record where there is mor
      -
      - 30,033
      - `place-11.rst`
+   * - G15r
+     - ``98ebcd2``
+     - the repaired placement routed again from the start (``make groute``), 8 threads, about 30 min: 1,427,325 um, 27.20% of the tracks; rf_read -1.8 ps; skew 145.0 ps at SS
+     - -11.9 (38 endpoints)
+     - -164
+     - -12.8 (74 endpoints)
+     - 0
+     -
+     - 30,214
+     - `place-11.rst`
    * - K10
      - trial of ``98ebcd2``'s tree stage with the SRAM clock pins hung on the register tree (``flow/sram_clock.tcl``), 6 threads
      - first run stopped with EST-0104 after choosing taps, two of them behind a clock gate; the corrected attach step checked on K9's tree: SRAMs -11.4 to +64.9 ps after their earliest launching register, against up to +95.0 at FF in K9; not adopted

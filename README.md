@@ -4,7 +4,7 @@ Adrift-CE is the CSI-RS channel estimator of an NR handset modem, implemented as
 
 <img src="runs/route.png" width="320" alt="layout after one router iteration and fill (R3): eight estimate banks in two columns on the west, result SRAM in the north-east, denoiser between them">
 
-The design is **not signed off**. The outline is frozen with the RTL of commit `5a00112`; the RTL has changed once since, with its reason from the layout (commit `c25c56e`: the register file's read selections written as trees over consecutive entries, [runs/place-9.rst](runs/place-9.rst)). The whole sign-off run F2 of both modes read the R3 layout (one router iteration on the P7 placement): `SIGNOFF FAIL adrift_ce (not signed off): 22 passed; failed: record; open: routing, drc, lvs, slack, clocks, electrical`, with every miss listed in `signoff/pending`. Those misses gather where the router did not finish. The flow has since been reworked at their causes: a placement density derived from the free rows, strips beside the SRAM pin edges cut from the rows, fences for the denoiser and the despreader, M9 straps that give every bank channel both supplies and a clock balance after the tree (commit `ab13c15`); then, since the register file's wiring filled the denoiser fence (up to 92% of the global router's capacity in G6b, and the densest violations of the first router iteration R5), the file's read trees kept over consecutive entries, the synthesis buffers removed before placement and the file placed as an array of entries and bits, which cut its placed nets from 423,000 um (P10) to 108,000 um (P13) and all signal nets by 22% (commit `c25c56e`); and a global route stage in the stock form, one route and the repairs inside an incremental route, which ran to its end on K4 (G10, [runs/grt-3.rst](runs/grt-3.rst)) where the earlier form had stopped (G7). P13 is the current flow's placement and K6 its tree. P13's first global route uses 28.7% of the tracks against 39.5% (G11), and the router's first iteration on it leaves 44,399 violations in 57 minutes against 68,312 in 1 h 44 min (R6, [runs/grt-4.rst](runs/grt-4.rst)). The global route stage now repairs against its first route outside an incremental route, whose route after the repairs had failed on P13 (G11) as on K4 (G7), and a stage of its own routes the repaired placement again from the start: on P13 that reads setup -65.7 ps and hold -21.5 ps with no overflow (G13, G13r, commit `e49185e`, [runs/route-5.rst](runs/route-5.rst)). The route stage runs in one session, since going on from a saved route stopped with DRT-1231 (R7), and the ECO stage first repairs setup by threshold voltage alone, which keeps the route (T1: -191.1 to -158.0 ps on the router's first iteration of the unrepaired P13, the rest needing buffers). The detailed route of the repaired P13 (R9) went from 44,265 violations after iteration 0 (1 h 15 min) to 8,512 after iteration 1 (1 h 38 min, peak 41.9 GB) and was still in iteration 2 when this work stopped, so it did not finish. No layout of the current flow is routed to the end, so F2's sign-off figures stand. Commit `98ebcd2` bars AO221, AO32, OA33 and OA222 cells from synthesis and the resizer, the cells that carried the most M2 violations of R6, as the trial P14 did. The build folder was empty, so the flow ran again from synthesis: its placement and tree (P15, K9) repeat P14 and K7 to the figure, and its first global route (G15) repeats G14's, 1,419,998 um and 27.08% of the tracks against P13's 1,493,393 um and 28.65%; the global route stage's setup repair took that route from -141.0 to -8.5 ps, where P13's had stopped at -67.1 ps (G13), and inserted 1,440 hold buffers, in 30 minutes against 1 h 14 min; the detailed route of this flow has not run ([runs/place-11.rst](runs/place-11.rst)).
+The design is **not signed off**. The outline is frozen with the RTL of commit `5a00112`; the RTL has changed once since, with its reason from the layout (commit `c25c56e`: the register file's read selections written as trees over consecutive entries, [runs/place-9.rst](runs/place-9.rst)). The whole sign-off run F2 of both modes read the R3 layout (one router iteration on the P7 placement): `SIGNOFF FAIL adrift_ce (not signed off): 22 passed; failed: record; open: routing, drc, lvs, slack, clocks, electrical`, with every miss listed in `signoff/pending`. Those misses gather where the router did not finish. The flow has since been reworked at their causes: a placement density derived from the free rows, strips beside the SRAM pin edges cut from the rows, fences for the denoiser and the despreader, M9 straps that give every bank channel both supplies and a clock balance after the tree (commit `ab13c15`); then, since the register file's wiring filled the denoiser fence (up to 92% of the global router's capacity in G6b, and the densest violations of the first router iteration R5), the file's read trees kept over consecutive entries, the synthesis buffers removed before placement and the file placed as an array of entries and bits, which cut its placed nets from 423,000 um (P10) to 108,000 um (P13) and all signal nets by 22% (commit `c25c56e`); and a global route stage in the stock form, one route and the repairs inside an incremental route, which ran to its end on K4 (G10, [runs/grt-3.rst](runs/grt-3.rst)) where the earlier form had stopped (G7). P13 is the current flow's placement and K6 its tree. P13's first global route uses 28.7% of the tracks against 39.5% (G11), and the router's first iteration on it leaves 44,399 violations in 57 minutes against 68,312 in 1 h 44 min (R6, [runs/grt-4.rst](runs/grt-4.rst)). The global route stage now repairs against its first route outside an incremental route, whose route after the repairs had failed on P13 (G11) as on K4 (G7), and a stage of its own routes the repaired placement again from the start: on P13 that reads setup -65.7 ps and hold -21.5 ps with no overflow (G13, G13r, commit `e49185e`, [runs/route-5.rst](runs/route-5.rst)). The route stage runs in one session, since going on from a saved route stopped with DRT-1231 (R7), and the ECO stage first repairs setup by threshold voltage alone, which keeps the route (T1: -191.1 to -158.0 ps on the router's first iteration of the unrepaired P13, the rest needing buffers). The detailed route of the repaired P13 (R9) went from 44,265 violations after iteration 0 (1 h 15 min) to 8,512 after iteration 1 (1 h 38 min, peak 41.9 GB) and was still in iteration 2 when this work stopped, so it did not finish. No layout of the current flow is routed to the end, so F2's sign-off figures stand. Commit `98ebcd2` bars AO221, AO32, OA33 and OA222 cells from synthesis and the resizer, the cells that carried the most M2 violations of R6, as the trial P14 did. The build folder was empty, so the flow ran again from synthesis: its placement and tree (P15, K9) repeat P14 and K7 to the figure, and its first global route (G15) repeats G14's, 1,419,998 um and 27.08% of the tracks against P13's 1,493,393 um and 28.65%; the global route stage's setup repair took that route from -141.0 to -8.5 ps, where P13's had stopped at -67.1 ps (G13), and inserted 1,440 hold buffers, in 30 minutes against 1 h 14 min; routed again from the start, it reads setup -11.9 ps on 38 endpoints and hold -12.8 ps with no overflow (G15r, against G13r's -65.7 ps on 255); the detailed route of this flow has not run ([runs/place-11.rst](runs/place-11.rst)).
 
 ## Targets and results
 
@@ -12,10 +12,10 @@ Run names refer to the table in [runs/index.rst](runs/index.rst). P7 and K1 ran 
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| clock, setup at SS, 5% OCV, 27 ps uncertainty | 904.2 ps, WNS >= 0 | -108.1 ps, 240 endpoints, TNS -7.171 ns on the one-iteration route (F2); current flow: -23.9 ps, 10 endpoints, at placement (P13), -46.0 ps, 81 endpoints, TNS -1.631 ns, after the tree and repair (K6); the global route stage's form on K4: -72.5 ps after its repairs (G10); -65.7 ps, 255 endpoints, TNS -3.220 ns on the repaired P13 routed again (G13r); the flow of `98ebcd2`, with the five- and six-input AO and OA cells barred: +3.6 ps after the tree and repair (K9), -168.0 ps, 1,069 endpoints, at its first global route before repair (G15) | F2, P13, K6, G10, G13r, K9, G15 | not met |
+| clock, setup at SS, 5% OCV, 27 ps uncertainty | 904.2 ps, WNS >= 0 | -108.1 ps, 240 endpoints, TNS -7.171 ns on the one-iteration route (F2); current flow: -23.9 ps, 10 endpoints, at placement (P13), -46.0 ps, 81 endpoints, TNS -1.631 ns, after the tree and repair (K6); the global route stage's form on K4: -72.5 ps after its repairs (G10); -65.7 ps, 255 endpoints, TNS -3.220 ns on the repaired P13 routed again (G13r); the flow of `98ebcd2`, with the five- and six-input AO and OA cells barred: +3.6 ps after the tree and repair (K9), -168.0 ps, 1,069 endpoints, at its first global route before repair (G15), -11.9 ps, 38 endpoints, TNS -0.164 ns, on its repaired placement routed again (G15r) | F2, P13, K6, G10, G13r, K9, G15, G15r | not met |
 | setup at placement | WNS no worse than -45 ps | +5.9 ps (P7), -23.9 ps (P13, current flow); +7.6 ps with those cells barred (P15) | P7, P13, P15 | met |
-| register file read (`rf_read`) | one cycle | -71.3 ps on the one-iteration route (R3); current flow: +25.8 ps at placement (P13), +14.0 ps after the tree and repair (K6), +6.4 ps at the repaired global route (G13r); with those cells barred: +34.3 ps at placement (P15), +12.3 ps after the tree and repair (K9), -129.5 ps at the first global route before repair (G15) | R3, P13, K6, G13r, P15, K9, G15 | not met (no route) |
-| hold at SS and FF | met | -4.7 ps, 3 endpoints at SS and 6 at FF, on the one-iteration route (F2); current flow: +9.9 ps after repair with 10,124 hold buffers (K6), against 16,169 after K2; +1.5 ps after the global route stage's repairs on K4 (G10); -21.5 ps on 24 endpoints at the repaired global route of P13 (G13r), whose repair inserted 1,299 more hold buffers (G13); with those cells barred: -26.6 ps on 74 endpoints after the tree's repair (K9, RSZ-0064), -72.4 ps at the first global route before repair (G15) | F2, K6, G10, G13, G13r, K9, G15 | not met |
+| register file read (`rf_read`) | one cycle | -71.3 ps on the one-iteration route (R3); current flow: +25.8 ps at placement (P13), +14.0 ps after the tree and repair (K6), +6.4 ps at the repaired global route (G13r); with those cells barred: +34.3 ps at placement (P15), +12.3 ps after the tree and repair (K9), -129.5 ps at the first global route before repair (G15), -1.8 ps on the repaired placement routed again (G15r) | R3, P13, K6, G13r, P15, K9, G15, G15r | not met (no route) |
+| hold at SS and FF | met | -4.7 ps, 3 endpoints at SS and 6 at FF, on the one-iteration route (F2); current flow: +9.9 ps after repair with 10,124 hold buffers (K6), against 16,169 after K2; +1.5 ps after the global route stage's repairs on K4 (G10); -21.5 ps on 24 endpoints at the repaired global route of P13 (G13r), whose repair inserted 1,299 more hold buffers (G13); with those cells barred: -26.6 ps on 74 endpoints after the tree's repair (K9, RSZ-0064), -72.4 ps at the first global route before repair (G15), -12.8 ps on 74 endpoints after the repairs, routed again (G15r) | F2, K6, G10, G13, G13r, K9, G15, G15r | not met |
 | clock skew at the registers | about a tenth of the period | 185.3 ps at SS, 112.3 ps at FF on the one-iteration route (R3); port register skew 50.2 ps against sign-off's 45.2 ps, clock slew 65.3 ps against 60 ps at TT on 25 pins (F2); current flow: 141.5 ps at SS, 92.1 ps at FF with the file placed as an array (K6), against 170.0 and 112.4 ps on P10 (K4); K4's grew to 225.7 ps at SS with routed clock wires (G10); K6's to 154.3 ps at SS and 86.4 ps at FF at the repaired global route (G13r); with those cells barred: 142.7 ps at SS and 86.9 ps at FF after the tree (K9), 143.6 and 92.1 ps at the first global route (G15) | R3, F2, K4, K6, G10, G13r, K9, G15 | not met |
 | SRAM clock against its launching registers | SRAM ahead (plan) | 75 to 139 ps after at SS (G3); current flow: from 20.0 ps ahead to 63.8 ps after at SS, 29.4 ps ahead to 85.2 ps after at FF, banks 0 and 1 the latest (K6); with routed wires banks 0, 1 and 2 at 116.6, 88.7 and 47.9 ps after at SS (G12), since one leaf buffer drives their clock pins, 25 fF each, over about 90 um; with those cells barred, at the first global route: banks 0, 1 and 2 at 119.3, 97.0 and 67.7 ps after their earliest launching register at SS (G15) | G3, K6, G12, G15 | not met as planned |
 | lane latency | at most 7 cycles | 6 cycles (`rtl/bfly_lane.sv`, checked by an assertion in every bench run) | B2 | met |
@@ -28,7 +28,7 @@ Run names refer to the table in [runs/index.rst](runs/index.rst). P7 and K1 ran 
 | cells | about 52,000 (estimate) | 97,903 synthesized at `5a00112`, 121,362 at global route (G3); current flow: 106,020 synthesized with the register file's kept trees (`c25c56e`), 103,034 placed once the synthesis buffers are removed and placement has buffered again (P13), 116,857 after the tree and repair (K6), 118,736 after the global route repairs (G13); with those cells barred: 105,064 placed (P15), 119,173 after the tree and repair (K9) | G3, P13, K6, G13, P15, K9 | plan corrected |
 | scan | 16 chains, every flop | 16 chains of 703 or 704 flops, 11,252 flops, flushed in simulation after the tree, after global route and on the routed netlist (17 passed, 0 failed), and on the current RTL's netlist after the tree (K6) | V2, V3, F2, V4 | met |
 | no control output unknown after reset | four-state simulation | 22 passed, 0 failed on the netlists after the tree, after global route and on the routed netlist, and on the current RTL's netlist after the tree (K6) | V2, V3, F2, V4 | met |
-| global route | no overflow | 0 overflow, 32.1% of the tracks (G3); current flow: first route 0 overflow after 3 extra iterations, 28.7% of the tracks, 1,493,393 um, mean usage of M2 to M7 57.2% with 1 bin at 85% of capacity or more, against 66.9% and 44 bins on P10 (G11, G6b, [runs/grt-4.rst](runs/grt-4.rst)); the stage's form ran to its end on K4 with 2 overflowing edges after its repairs (G10), on P13 its incremental route after the repairs wrapped the overflow counters and stopped the stage (G11); the current stages, repairs outside an incremental route and the repaired placement routed again: 0 overflow, 28.80% of the tracks (G13r); with those cells barred, the first route: 0 overflow, 27.08% of the tracks, 1,419,998 um (G15, as the trial G14) | G3, G6b, G10, G11, G13r, G15 | met |
+| global route | no overflow | 0 overflow, 32.1% of the tracks (G3); current flow: first route 0 overflow after 3 extra iterations, 28.7% of the tracks, 1,493,393 um, mean usage of M2 to M7 57.2% with 1 bin at 85% of capacity or more, against 66.9% and 44 bins on P10 (G11, G6b, [runs/grt-4.rst](runs/grt-4.rst)); the stage's form ran to its end on K4 with 2 overflowing edges after its repairs (G10), on P13 its incremental route after the repairs wrapped the overflow counters and stopped the stage (G11); the current stages, repairs outside an incremental route and the repaired placement routed again: 0 overflow, 28.80% of the tracks (G13r); with those cells barred, the first route: 0 overflow, 27.08% of the tracks, 1,419,998 um (G15, as the trial G14); its repaired placement routed again: 0 overflow, 27.20% of the tracks (G15r) | G3, G6b, G10, G11, G13r, G15, G15r | met |
 | routing layers | signals M1 to M7 | signals on M2 to M7, clock on M4 to M7 in global route | G3 | met in global route |
 | static IR drop | 3% per rail | VDD 1.62% (11.3 mV), VSS 2.77% (19.4 mV, beside estimate bank 0) at 94.2 mW (TT), supplies fed over their M9 pins; the current flow's straps, which give every bank channel both supplies, are not yet measured | F2 | met, VSS with 0.23 points to spare |
 | DRC, LVS, antennas | clean | router: 68,688 violations after its first iteration (R3); current flow: 44,399 after the first iteration in 57 min on P13's first global route (R6), against 68,312 in 1 h 44 min on P10's (R5), now mostly M2 pin access over the register-file array; sign-off routing check on R3: 55,631 markers in 40 rule items and 10,156 shorts, no open net; deck: 23 rules, 1,730 markers in 119 of 594 windows; LVS: 2,849 shorts; antennas: the kit has no rules for sign-off, 0 at global route | R3, F2, R5, R6 | not met |
