@@ -767,5 +767,65 @@ Each run that decided something is listed here, with a record where there is mor
      -
      -
      - `tree-3.rst`
+   * - P16
+     - ``d1721c1``
+     - placement from synthesis on a new machine, empty build folder, 8 threads: 35 min; repeats P15 to the figure
+     - +7.6
+     - 0
+     - +11.6 (ideal clock)
+     -
+     -
+     - 28,676
+     - `route-6.rst`
+   * - K11
+     - ``d1721c1``
+     - clock tree, balance and repair, 8 threads: tree 13 min, repair 12 min; repeats K9 (skew 142.7 ps at SS, 86.9 ps at FF; 305 hold buffers)
+     - +3.6
+     - 0
+     - -26.6 (74 endpoints)
+     -
+     -
+     - 30,033
+     - `route-6.rst`
+   * - G16
+     - ``d1721c1``
+     - global route stage, 8 threads, 40 min; repeats G15 (first route setup -168.0 ps, 1,419,998 um)
+     - -168.0 (first route)
+     - -26,779
+     - -72.4
+     - 0
+     -
+     - 30,214
+     - `route-6.rst`
+   * - G16r
+     - ``d1721c1``
+     - the repaired placement routed again, 8 threads, 6 min; repeats G15r (1,427,325 um)
+     - -11.9 (38 endpoints)
+     - -164
+     - -12.8 (74 endpoints)
+     - 0
+     -
+     - 30,214
+     - `route-6.rst`
+   * - K12
+     - trial of ``d1721c1``'s tree stage with ``flow/sram_clock.tcl`` (K10's script) wired in ahead of the clock balance, 8 threads, on P16
+     - tree stage: SRAMs 45.8 ps late to 12.5 ps ahead at SS against 100 ps ahead aimed at; register skew 160.7 ps at SS, 105.2 ps at FF (K11: 142.7, 86.9); not adopted
+     -
+     -
+     -
+     -
+     -
+     - 29,229
+     - `tree-3.rst`
+   * - K13
+     - trial: the SRAMs hung on after the clock balance, taps within 80 um, the wire measured in three passes, 6 threads, on P16
+     - tree and repair: seven SRAMs ahead of or within 18 ps of their launching registers at FF, banks 1 and 2 at +131.6 and +110.9 ps; 585 hold buffers (K11: 305); skew 158.1 ps at SS; not adopted
+     - +6.6
+     - 0
+     - -54.1 (159 endpoints)
+     -
+     -
+     - 29,930
+     - `tree-3.rst`
 
 Areas count standard cells and macros (14,029 um2 of macros). The DRC column gives the detailed router's own violation count.
