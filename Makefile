@@ -42,7 +42,8 @@ $(eval $(call stamp,cts,flow/cts_repair.tcl flow/clock_report.tcl flow/report.tc
 $(eval $(call stamp,grt,flow/grt.tcl flow/grt_layers.tcl flow/clock_report.tcl flow/report.tcl $(COMMON)))
 $(eval $(call stamp,groute,flow/groute.tcl flow/grt_layers.tcl flow/clock_report.tcl flow/report.tcl $(COMMON)))
 $(eval $(call stamp,route,flow/route.tcl flow/route_violations.tcl $(COMMON)))
-$(eval $(call stamp,eco,flow/eco.tcl flow/vt_swap.tcl flow/route_violations.tcl flow/clock_report.tcl flow/report.tcl flow/picture.py $(COMMON)))
+$(eval $(call stamp,eco,flow/eco.tcl flow/vt_swap.tcl flow/report.tcl $(COMMON)))
+$(eval $(call stamp,eco_route,flow/eco_route.tcl flow/route_violations.tcl flow/clock_report.tcl flow/report.tcl flow/picture.py $(COMMON)))
 $(eval $(call stamp,views,flow/views.tcl flow/views_liberty.tcl constraints/func.sdc constraints/shift.sdc $(COMMON)))
 
 synth: $(BUILD)/1_synth.v
@@ -95,9 +96,13 @@ $(BUILD)/7_groute.odb: $(BUILD)/7_grt.odb $(BUILD)/stamps/groute.sha
 $(BUILD)/8_route.odb: $(BUILD)/7_groute.odb $(BUILD)/stamps/route.sha
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/logs/8_route.log
 
-# Timing ECO on the routed database, then fill and the final database, netlist and parasitics.
-$(BUILD)/final.odb: $(BUILD)/8_route.odb $(BUILD)/stamps/eco.sha
+# Timing ECO on the routed database, then, in a session of its own, the route of the changed nets,
+# fill and the final database, netlist and parasitics.
+$(BUILD)/9_eco.odb: $(BUILD)/8_route.odb $(BUILD)/stamps/eco.sha
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/9_eco.log
+
+$(BUILD)/final.odb: $(BUILD)/9_eco.odb $(BUILD)/stamps/eco_route.sha
+	$(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(BUILD)/logs/9_eco_route.log
 	$(PYTHON_EXE) flow/picture.py $(BUILD)/final.def $(BUILD)/reports/final.png
 
 # The GDS is streamed by the stock flow's merge step, from the DEF in its results folder so that

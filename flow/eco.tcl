@@ -1,6 +1,6 @@
 # Timing ECO on the routed database: extraction, repair against the extracted parasitics at SS
-# and FF, then only the new and changed cells placed and their nets routed again, then fill and
-# the final database, netlist and parasitics. Reads 8_route.odb and writes final.odb.
+# and FF, then only the new and changed cells placed and their nets' wires removed. Reads
+# 8_route.odb and writes 9_eco.odb, which flow/eco_route.tcl routes and fills.
 set corners {ss ff}
 set ::clock_tree_built 1
 source flow/load.tcl
@@ -91,40 +91,8 @@ if {$reroute} {
   }
   puts "eco: [dict size $before] cells before, $changed_cells added, resized or moved, [dict size $changed_nets] nets to route again"
   global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/9_eco_congestion.rpt
-
-  source flow/route_violations.tcl
-  set drc_report $build_dir/reports/9_eco_drc.rpt
-  # The router starts its schedule again: its iteration 0 routes every net anew, at the pace of a
-  # first route (R7: 20% in 12 minutes, as in R6), so this route costs about as much as the route stage.
-  route_detailed $drc_report
-  set violations [route_violations $drc_report]
-  puts "eco: $violations violations in the route's report (at most 10,000 a type)"
-  if {$violations == 0} {
-    for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-      repair_antennas
-      route_detailed $drc_report
-    }
-  }
 }
-check_antennas -report_file $build_dir/reports/9_eco_antennas.rpt
 
-# fill
-# Each flavour needs its own fillers beside its cells (DPL-0050 otherwise).
-set fillers {}
-foreach flavour {L SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fillers ${cell}_ASAP7_75t_$flavour
-  }
-}
-filler_placement $fillers
-global_connect
-check_placement -verbose
-
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build_dir/final.v
-
-extract $build_dir/final.spef
-set stage 9_eco
-source flow/report.tcl
-source flow/clock_report.tcl
+# The route and fill run in a session of their own (flow/eco_route.tcl): with the extraction of both
+# corners loaded, the router's first iteration took this session past the machine's 47 GB (E1).
+write_db $build_dir/9_eco.odb

@@ -827,5 +827,25 @@ Each run that decided something is listed here, with a record where there is mor
      -
      - 29,930
      - `tree-3.rst`
+   * - R10
+     - ``d1721c1``
+     - detailed route of G16r, 8 threads: clean after 27 iterations in 1 h 37 min, peak 41.4 GB (30,639 violations after iteration 0, 3,618 after iteration 1); antenna check 0
+     -
+     -
+     -
+     -
+     - 0
+     - 30,214
+     - `route-6.rst`
+   * - E1
+     - ``d1721c1``
+     - ECO stage on R10, 7 threads: first extraction setup -42.3 ps (102 endpoints, TNS -1,285 ps), ``rf_read`` -25.7 ps, hold -10.7 ps (22 endpoints); 379 cells to SLVT took setup to -18.4 ps; repair 187 buffers for slew, 93 hold buffers, 542 nets to route again; killed by the kernel for memory in the router's iteration 0 (41.3 GB)
+     - -42.3 (extracted)
+     - -1,285
+     - -10.7
+     -
+     -
+     -
+     - `route-6.rst`
 
 Areas count standard cells and macros (14,029 um2 of macros). The DRC column gives the detailed router's own violation count.
