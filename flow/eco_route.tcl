@@ -19,9 +19,15 @@ foreach net [$block getNets] {
 puts "eco route: $unrouted nets to route"
 
 if {$unrouted > 0} {
+  # Every signal net is routed again from its guides. With the unchanged nets' wires kept, the
+  # router's first iteration passed 49 GB at 8 threads (E2), and at 4 threads the machine's 47 GB
+  # were used up just past a fifth of it (E3); the route stage from guides alone peaks at 41.4 GB (R10).
+  foreach net [$block getNets] {
+    if {[lsearch {POWER GROUND} [$net getSigType]] < 0 && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
   set drc_report $build_dir/reports/9_eco_drc.rpt
-  # The router starts its schedule again and its iteration 0 visits the whole block, at about the
-  # pace of the route stage's.
   route_detailed $drc_report -drc_report_iter_step 1
   set violations [route_violations $drc_report]
   puts "eco route: $violations violations in the report (at most 10,000 a type)"

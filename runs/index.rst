@@ -847,5 +847,35 @@ Each run that decided something is listed here, with a record where there is mor
      -
      -
      - `route-6.rst`
+   * - E2
+     - ``137eb0c``
+     - ECO repair as E1 (9_eco.odb), then its route in a session of its own, 8 threads: 556 nets to route; killed for memory at 20% of iteration 0 (49.0 GB)
+     - -42.3 (extracted)
+     - -1,285
+     - -10.7
+     -
+     -
+     -
+     - `route-6.rst`
+   * - E3
+     - trial of E2's route session at 4 threads
+     - 37.8 GB at 20% of iteration 0 after 10 min, the machine's memory used up after it; stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     - `route-6.rst`
+   * - E4
+     - this commit's ECO route: every signal net routed again from its guides, 8 threads
+     - stopped when the work ended, before its end
+     -
+     -
+     -
+     -
+     -
+     -
+     - `route-6.rst`
 
 Areas count standard cells and macros (14,029 um2 of macros). The DRC column gives the detailed router's own violation count.

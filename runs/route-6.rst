@@ -72,3 +72,30 @@ After iteration 1, 1,967 of the 3,618 violations were on M2 (1,215 end-of-line k
 The floorplan places the clock pin at 108.852 to 108.876 um, half a track off the M5 grid (tracks at 0.012 + n x 0.048 um), and the pin placer then put ``scan_out[9]`` and ``scan_en`` against both of its sides. The router cleared them at iteration 27, so the floorplan is left as it is; a trial floorplan with the clock pin on a track and 0.5 um kept clear on either side was started and stopped when the route came out clean. The antenna check after the route found no violation (ANT-0001, ANT-0002: 0), so no antenna round ran.
 
 Against R9, the route of the placement with the five- and six-input AO and OA cells barred (commit ``98ebcd2``) leaves a third fewer violations after iteration 0 and fewer than half after iteration 1, each in about a third of the time, and converges within the four hours that a route may take.
+
+E1 to E4: the timing ECO on R10
+-------------------------------
+
+E1 is ``make eco`` of ``d1721c1`` on R10, 7 threads. The first extraction of the clean route, against G16r's figures at the global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - G16r (global route)
+     - R10 extracted (E1)
+   * - setup, SS
+     - -11.9 ps, 38 endpoints, TNS -164 ps
+     - -42.3 ps, 102 endpoints, TNS -1,285 ps
+   * - ``rf_read``
+     - -1.8 ps
+     - -25.7 ps
+   * - hold
+     - -12.8 ps, 74 endpoints
+     - -10.7 ps, 22 endpoints
+
+Threshold-voltage swaps (``flow/vt_swap.tcl``) took setup to -18.4 ps in four rounds, 379 cells to SLVT (7,204 SLVT cells of 121,159). The rest went to the resizer: 187 buffers on 109 nets for slew (455 electrical violations before), setup to +0.1 ps by its own figure with 9 resizes and 4 clones, and 93 hold buffers to +5.0 ps. 303 cells were added, resized or moved, and 542 nets lost their wires. The router then ran in the same session and was killed by the kernel for memory in its iteration 0, at 20% and 41.3 GB, with both corners' extraction loaded.
+
+E2 is the same repair with the route, fill and final extraction moved to a session of their own (``flow/eco_route.tcl``, commit ``137eb0c``), 8 threads. The repair repeated E1 to the figure and wrote ``9_eco.odb``. The route session found 556 nets without wires and was killed for memory at 20% of iteration 0 (49.0 GB resident): with the other nets' wires kept, each worker holds them as well, and memory grew faster than in R10 (39.5 GB at 20%, against 23.5 GB). E3, the same session at 4 threads, reached 37.8 GB at 20% after 10 min and used up the machine's memory shortly after; it was stopped.
+
+E4 routes every signal net again from its guides, which the database holds for all 121,537 signal nets, after their wires are removed, so the route is the route stage's workload (R10: 41.4 GB at 8 threads). It was started at 8 threads and stopped when the work ended, before its end; whether it comes out clean, and the timing after it, are not known yet.

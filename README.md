@@ -6,16 +6,18 @@ Adrift-CE is the CSI-RS channel estimator of an NR handset modem, implemented as
 
 The design is **not signed off**. The outline is frozen with the RTL of commit `5a00112`; the RTL has changed once since, with its reason from the layout (commit `c25c56e`: the register file's read selections written as trees over consecutive entries, [runs/place-9.rst](runs/place-9.rst)). The whole sign-off run F2 of both modes read the R3 layout (one router iteration on the P7 placement): `SIGNOFF FAIL adrift_ce (not signed off): 22 passed; failed: record; open: routing, drc, lvs, slack, clocks, electrical`, with every miss listed in `signoff/pending`. Those misses gather where the router did not finish. The flow has since been reworked at their causes: a placement density derived from the free rows, strips beside the SRAM pin edges cut from the rows, fences for the denoiser and the despreader, M9 straps that give every bank channel both supplies and a clock balance after the tree (commit `ab13c15`); then, since the register file's wiring filled the denoiser fence (up to 92% of the global router's capacity in G6b, and the densest violations of the first router iteration R5), the file's read trees kept over consecutive entries, the synthesis buffers removed before placement and the file placed as an array of entries and bits, which cut its placed nets from 423,000 um (P10) to 108,000 um (P13) and all signal nets by 22% (commit `c25c56e`); and a global route stage in the stock form, one route and the repairs inside an incremental route, which ran to its end on K4 (G10, [runs/grt-3.rst](runs/grt-3.rst)) where the earlier form had stopped (G7). P13 is the current flow's placement and K6 its tree. P13's first global route uses 28.7% of the tracks against 39.5% (G11), and the router's first iteration on it leaves 44,399 violations in 57 minutes against 68,312 in 1 h 44 min (R6, [runs/grt-4.rst](runs/grt-4.rst)). The global route stage now repairs against its first route outside an incremental route, whose route after the repairs had failed on P13 (G11) as on K4 (G7), and a stage of its own routes the repaired placement again from the start: on P13 that reads setup -65.7 ps and hold -21.5 ps with no overflow (G13, G13r, commit `e49185e`, [runs/route-5.rst](runs/route-5.rst)). The route stage runs in one session, since going on from a saved route stopped with DRT-1231 (R7), and the ECO stage first repairs setup by threshold voltage alone, which keeps the route (T1: -191.1 to -158.0 ps on the router's first iteration of the unrepaired P13, the rest needing buffers). The detailed route of the repaired P13 (R9) went from 44,265 violations after iteration 0 (1 h 15 min) to 8,512 after iteration 1 (1 h 38 min, peak 41.9 GB) and was still in iteration 2 when this work stopped, so it did not finish. No layout of the current flow is routed to the end, so F2's sign-off figures stand. Commit `98ebcd2` bars AO221, AO32, OA33 and OA222 cells from synthesis and the resizer, the cells that carried the most M2 violations of R6, as the trial P14 did. The build folder was empty, so the flow ran again from synthesis: its placement and tree (P15, K9) repeat P14 and K7 to the figure, and its first global route (G15) repeats G14's, 1,419,998 um and 27.08% of the tracks against P13's 1,493,393 um and 28.65%; the global route stage's setup repair took that route from -141.0 to -8.5 ps, where P13's had stopped at -67.1 ps (G13), and inserted 1,440 hold buffers, in 30 minutes against 1 h 14 min; routed again from the start, it reads setup -11.9 ps on 38 endpoints and hold -12.8 ps with no overflow (G15r, against G13r's -65.7 ps on 255); the detailed route of this flow has not run ([runs/place-11.rst](runs/place-11.rst)).
 
+The flow of `98ebcd2` now routes clean. On a new machine `make groute` repeated P15, K9, G15 and G15r to the figure (P16, K11, G16, G16r), and the route stage took G16r to 0 violations in 27 router iterations, 1 h 37 min at 8 threads and a peak of 41.4 GB, with no antenna violation (R10, [runs/route-6.rst](runs/route-6.rst)). Its first extraction reads setup -42.3 ps on 102 endpoints, `rf_read` -25.7 ps and hold -10.7 ps on 22 endpoints; threshold-voltage swaps alone take setup to -18.4 ps, and the rest needs 187 buffers for slew, setup repair and 93 hold buffers, whose 556 nets are routed again (E1). With the other nets' wires kept, that route ran out of the machine's 47 GB inside the ECO stage (E1), in a session of its own at 8 threads (E2) and at 4 threads (E3), so the ECO's route session now removes every signal wire and routes the block again from its guides, the route stage's workload (E4, not finished when this work stopped). No sign-off run has read a layout of this flow yet, so the sign-off figures below are still F2's.
+
 ## Targets and results
 
-Run names refer to the table in [runs/index.rst](runs/index.rst). P7 and K1 ran the flow of commit `c3506e8`, G3 that of `eab5af6`, R3, F1 and F2 that of `6f221b4`, P8, K2, G4 and R4 that of `8cd45c9`, and P9, K3, P10 and K4 that of `ab13c15` (P9 and K3 with its first forms of the fences and the balance, described in their records), G7, G8, G9 and R5 that of `cc88c76` (G9 a trial form of the global route stage, R5 on G6b's database), all these on the RTL of `5a00112` and P7's synthesis; G10, a trial of the global route stage's stock form on K4's database; B4, P12q, P13q and P13 that of `c25c56e`, and K6, G11 and R6 that of `d62dcca`, whose placement stage is the same (R6 on G11's first route); R7 that of `63fb030` on R6's database; G12 that of `2a0fd3b`; R8 that of `bc06a49`; T1, a trial of the ECO's first step of `504b252` on R6's database; G13, G13r and R9 that of `e49185e` on K6; P14, K7 and G14 a trial of `2a0fd3b` with AO221, AO32, OA33 and OA222 cells barred from synthesis ([runs/place-10.rst](runs/place-10.rst)); K8, a trial of the tree stage of `2fc229f` with a clock buffer at each SRAM's clock pin ([runs/route-5.rst](runs/route-5.rst)); P15, K9 and G15 that of `98ebcd2`, and K10 a trial of its tree stage with the SRAM clock pins taken off the clock net before the tree and hung on the register tree after it ([runs/tree-3.rst](runs/tree-3.rst)). The sign-off figures are F2's on the R3 layout, the function figures B2's (`signoff --only design,bench`, then `--only coverage,mutants` on `5a00112`) and B3's (the same on `aba41e8`, whose RTL differs only in assertion code, which now waits for the first reset; 85 random-start runs of the bench are clean).
+Run names refer to the table in [runs/index.rst](runs/index.rst). P7 and K1 ran the flow of commit `c3506e8`, G3 that of `eab5af6`, R3, F1 and F2 that of `6f221b4`, P8, K2, G4 and R4 that of `8cd45c9`, and P9, K3, P10 and K4 that of `ab13c15` (P9 and K3 with its first forms of the fences and the balance, described in their records), G7, G8, G9 and R5 that of `cc88c76` (G9 a trial form of the global route stage, R5 on G6b's database), all these on the RTL of `5a00112` and P7's synthesis; G10, a trial of the global route stage's stock form on K4's database; B4, P12q, P13q and P13 that of `c25c56e`, and K6, G11 and R6 that of `d62dcca`, whose placement stage is the same (R6 on G11's first route); R7 that of `63fb030` on R6's database; G12 that of `2a0fd3b`; R8 that of `bc06a49`; T1, a trial of the ECO's first step of `504b252` on R6's database; G13, G13r and R9 that of `e49185e` on K6; P14, K7 and G14 a trial of `2a0fd3b` with AO221, AO32, OA33 and OA222 cells barred from synthesis ([runs/place-10.rst](runs/place-10.rst)); K8, a trial of the tree stage of `2fc229f` with a clock buffer at each SRAM's clock pin ([runs/route-5.rst](runs/route-5.rst)); P15, K9 and G15 that of `98ebcd2`, and K10 a trial of its tree stage with the SRAM clock pins taken off the clock net before the tree and hung on the register tree after it ([runs/tree-3.rst](runs/tree-3.rst)); P16, K11, G16, G16r and R10 that of `d1721c1`, whose stages up to the route are `98ebcd2`'s, with K12 and K13 trials of its tree stage with the SRAM clocks hung on ([runs/tree-3.rst](runs/tree-3.rst)); E1 the ECO stage of `d1721c1` and E2 that of `137eb0c` on R10 ([runs/route-6.rst](runs/route-6.rst)). The sign-off figures are F2's on the R3 layout, the function figures B2's (`signoff --only design,bench`, then `--only coverage,mutants` on `5a00112`) and B3's (the same on `aba41e8`, whose RTL differs only in assertion code, which now waits for the first reset; 85 random-start runs of the bench are clean).
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| clock, setup at SS, 5% OCV, 27 ps uncertainty | 904.2 ps, WNS >= 0 | -108.1 ps, 240 endpoints, TNS -7.171 ns on the one-iteration route (F2); current flow: -23.9 ps, 10 endpoints, at placement (P13), -46.0 ps, 81 endpoints, TNS -1.631 ns, after the tree and repair (K6); the global route stage's form on K4: -72.5 ps after its repairs (G10); -65.7 ps, 255 endpoints, TNS -3.220 ns on the repaired P13 routed again (G13r); the flow of `98ebcd2`, with the five- and six-input AO and OA cells barred: +3.6 ps after the tree and repair (K9), -168.0 ps, 1,069 endpoints, at its first global route before repair (G15), -11.9 ps, 38 endpoints, TNS -0.164 ns, on its repaired placement routed again (G15r) | F2, P13, K6, G10, G13r, K9, G15, G15r | not met |
+| clock, setup at SS, 5% OCV, 27 ps uncertainty | 904.2 ps, WNS >= 0 | -108.1 ps, 240 endpoints, TNS -7.171 ns on the one-iteration route (F2); current flow: -23.9 ps, 10 endpoints, at placement (P13), -46.0 ps, 81 endpoints, TNS -1.631 ns, after the tree and repair (K6); the global route stage's form on K4: -72.5 ps after its repairs (G10); -65.7 ps, 255 endpoints, TNS -3.220 ns on the repaired P13 routed again (G13r); the flow of `98ebcd2`, with the five- and six-input AO and OA cells barred: +3.6 ps after the tree and repair (K9), -168.0 ps, 1,069 endpoints, at its first global route before repair (G15), -11.9 ps, 38 endpoints, TNS -0.164 ns, on its repaired placement routed again (G15r); on the clean route's extraction -42.3 ps, 102 endpoints, TNS -1.285 ns, and -18.4 ps on 10 endpoints after threshold-voltage swaps (R10, E1) | F2, P13, K6, G10, G13r, K9, G15, G15r, E1 | not met |
 | setup at placement | WNS no worse than -45 ps | +5.9 ps (P7), -23.9 ps (P13, current flow); +7.6 ps with those cells barred (P15) | P7, P13, P15 | met |
-| register file read (`rf_read`) | one cycle | -71.3 ps on the one-iteration route (R3); current flow: +25.8 ps at placement (P13), +14.0 ps after the tree and repair (K6), +6.4 ps at the repaired global route (G13r); with those cells barred: +34.3 ps at placement (P15), +12.3 ps after the tree and repair (K9), -129.5 ps at the first global route before repair (G15), -1.8 ps on the repaired placement routed again (G15r) | R3, P13, K6, G13r, P15, K9, G15, G15r | not met (no route) |
-| hold at SS and FF | met | -4.7 ps, 3 endpoints at SS and 6 at FF, on the one-iteration route (F2); current flow: +9.9 ps after repair with 10,124 hold buffers (K6), against 16,169 after K2; +1.5 ps after the global route stage's repairs on K4 (G10); -21.5 ps on 24 endpoints at the repaired global route of P13 (G13r), whose repair inserted 1,299 more hold buffers (G13); with those cells barred: -26.6 ps on 74 endpoints after the tree's repair (K9, RSZ-0064), -72.4 ps at the first global route before repair (G15), -12.8 ps on 74 endpoints after the repairs, routed again (G15r) | F2, K6, G10, G13, G13r, K9, G15, G15r | not met |
+| register file read (`rf_read`) | one cycle | -71.3 ps on the one-iteration route (R3); current flow: +25.8 ps at placement (P13), +14.0 ps after the tree and repair (K6), +6.4 ps at the repaired global route (G13r); with those cells barred: +34.3 ps at placement (P15), +12.3 ps after the tree and repair (K9), -129.5 ps at the first global route before repair (G15), -1.8 ps on the repaired placement routed again (G15r); -25.7 ps on the clean route's extraction (E1) | R3, P13, K6, G13r, P15, K9, G15, G15r, E1 | not met |
+| hold at SS and FF | met | -4.7 ps, 3 endpoints at SS and 6 at FF, on the one-iteration route (F2); current flow: +9.9 ps after repair with 10,124 hold buffers (K6), against 16,169 after K2; +1.5 ps after the global route stage's repairs on K4 (G10); -21.5 ps on 24 endpoints at the repaired global route of P13 (G13r), whose repair inserted 1,299 more hold buffers (G13); with those cells barred: -26.6 ps on 74 endpoints after the tree's repair (K9, RSZ-0064), -72.4 ps at the first global route before repair (G15), -12.8 ps on 74 endpoints after the repairs, routed again (G15r); -10.7 ps on 22 endpoints on the clean route's extraction (E1) | F2, K6, G10, G13, G13r, K9, G15, G15r, E1 | not met |
 | clock skew at the registers | about a tenth of the period | 185.3 ps at SS, 112.3 ps at FF on the one-iteration route (R3); port register skew 50.2 ps against sign-off's 45.2 ps, clock slew 65.3 ps against 60 ps at TT on 25 pins (F2); current flow: 141.5 ps at SS, 92.1 ps at FF with the file placed as an array (K6), against 170.0 and 112.4 ps on P10 (K4); K4's grew to 225.7 ps at SS with routed clock wires (G10); K6's to 154.3 ps at SS and 86.4 ps at FF at the repaired global route (G13r); with those cells barred: 142.7 ps at SS and 86.9 ps at FF after the tree (K9), 143.6 and 92.1 ps at the first global route (G15) | R3, F2, K4, K6, G10, G13r, K9, G15 | not met |
 | SRAM clock against its launching registers | SRAM ahead (plan) | 75 to 139 ps after at SS (G3); current flow: from 20.0 ps ahead to 63.8 ps after at SS, 29.4 ps ahead to 85.2 ps after at FF, banks 0 and 1 the latest (K6); with routed wires banks 0, 1 and 2 at 116.6, 88.7 and 47.9 ps after at SS (G12), since one leaf buffer drives their clock pins, 25 fF each, over about 90 um; with those cells barred, at the first global route: banks 0, 1 and 2 at 119.3, 97.0 and 67.7 ps after their earliest launching register at SS (G15) | G3, K6, G12, G15 | not met as planned |
 | lane latency | at most 7 cycles | 6 cycles (`rtl/bfly_lane.sv`, checked by an assertion in every bench run) | B2 | met |
@@ -31,7 +33,7 @@ Run names refer to the table in [runs/index.rst](runs/index.rst). P7 and K1 ran 
 | global route | no overflow | 0 overflow, 32.1% of the tracks (G3); current flow: first route 0 overflow after 3 extra iterations, 28.7% of the tracks, 1,493,393 um, mean usage of M2 to M7 57.2% with 1 bin at 85% of capacity or more, against 66.9% and 44 bins on P10 (G11, G6b, [runs/grt-4.rst](runs/grt-4.rst)); the stage's form ran to its end on K4 with 2 overflowing edges after its repairs (G10), on P13 its incremental route after the repairs wrapped the overflow counters and stopped the stage (G11); the current stages, repairs outside an incremental route and the repaired placement routed again: 0 overflow, 28.80% of the tracks (G13r); with those cells barred, the first route: 0 overflow, 27.08% of the tracks, 1,419,998 um (G15, as the trial G14); its repaired placement routed again: 0 overflow, 27.20% of the tracks (G15r) | G3, G6b, G10, G11, G13r, G15, G15r | met |
 | routing layers | signals M1 to M7 | signals on M2 to M7, clock on M4 to M7 in global route | G3 | met in global route |
 | static IR drop | 3% per rail | VDD 1.62% (11.3 mV), VSS 2.77% (19.4 mV, beside estimate bank 0) at 94.2 mW (TT), supplies fed over their M9 pins; the current flow's straps, which give every bank channel both supplies, are not yet measured | F2 | met, VSS with 0.23 points to spare |
-| DRC, LVS, antennas | clean | router: 68,688 violations after its first iteration (R3); current flow: 44,399 after the first iteration in 57 min on P13's first global route (R6), against 68,312 in 1 h 44 min on P10's (R5), now mostly M2 pin access over the register-file array; sign-off routing check on R3: 55,631 markers in 40 rule items and 10,156 shorts, no open net; deck: 23 rules, 1,730 markers in 119 of 594 windows; LVS: 2,849 shorts; antennas: the kit has no rules for sign-off, 0 at global route | R3, F2, R5, R6 | not met |
+| DRC, LVS, antennas | clean | router: 68,688 violations after its first iteration (R3); current flow: 44,399 after the first iteration in 57 min on P13's first global route (R6), against 68,312 in 1 h 44 min on P10's (R5), now mostly M2 pin access over the register-file array; sign-off routing check on R3: 55,631 markers in 40 rule items and 10,156 shorts, no open net; deck: 23 rules, 1,730 markers in 119 of 594 windows; LVS: 2,849 shorts; antennas: the kit has no rules for sign-off, 0 at global route; the current flow's route: 0 violations after 27 iterations and 0 antenna violations (R10), not yet read by the sign-off decks | R3, F2, R5, R6, R10 | router clean, decks not run |
 
 The cell count of the plan (52,000) was an estimate and is corrected by synthesis to about 106,000, with about 13,700 um2 of standard-cell area counting flops at their scan size (commit `c25c56e`; about 98,000 and 13,200 um2 before the register file's read trees were kept). The locked ceiling for the synthesized netlist is 156,000 cells. L stays at 2, as the specification plans it and gives the occasion latency for it. At L = 1 an occasion takes about 57,000 cycles (51.5 us), within the 60 us but over the 40,000 cycles that the specification's latency goal states for L = 2, so the size estimate is corrected instead.
 
@@ -41,9 +43,9 @@ Closed: the interface specification, the reference model and its checks, the RTL
 
 Open, in the order of the next work:
 
-- A clean detailed route. R9, the route stage on the repaired P13 (G13r, 8 threads): iteration 0 left 44,265 violations in 1 h 15 min at a peak of 38.7 GB, 31,790 of them on M2 (18,594 end-of-line keep-outs); iteration 1 left 8,512 (4,257 M2 end-of-line keep-outs) in 1 h 38 min at 41.9 GB; the run was stopped in iteration 2 when this work ended, 3 h 20 min after it started, so it has no result database. A route of this placement therefore takes more than the four hours that the issue allows, and must start early in a session. R6 on the unrepaired placement had 44,399 after iteration 0, 22,489 of them on M2; counted at the cell under each marker, AO221x1 took 1.70 M2 violations a cell and AO32x1 0.64, against 0.17 to 0.27 for AO22x1, AO21x1 and the scan flops ([runs/route-5.rst](runs/route-5.rst)). P14, the flow with those cells and OA33x2 and OA222x2 barred from synthesis, uses 4.9% less wire at its first global route and meets setup after its tree (+3.6 ps against -46.0 ps), but its read paths are 47 ps slower at the first route ([runs/place-10.rst](runs/place-10.rst)). The flow now bars them (`98ebcd2`, P15, K9, G15); the router's iteration counts on it, against R9's, are the next measure, and the route must start early in a session. A route that does not finish in about four hours sends the flow back to placement.
-- Setup: -65.7 ps on 255 endpoints at the repaired global route (G13r), the worst on lane 0's `window_q` to `chunk_q`; K6 after the tree left smoothing's `present_q` to its band sums too. Threshold voltage alone took the unrepaired route's extraction from -191.1 to -158.0 ps (T1); each remaining class is to be read at its cause on the routed extraction.
-- The clock tree and the SRAMs: register skew 154.3 ps at SS and 86.4 ps at FF at the repaired global route (G13r). With routed wires banks 0, 1 and 2 are clocked 116.6, 88.7 and 47.9 ps after their earliest launching register at SS (G12), since one leaf buffer at the core's north edge drives their three clock pins, 25 fF each, over about 90 um (138 ps of wire delay and 310 ps of slew at bank 0's pin at FF on R6's extraction). A buffer at each SRAM's clock pin (K8) cut bank 0's lateness at FF from 139.8 to 50.4 ps on the first route but made all nine SRAMs later and needed 2,415 more hold buffers, so it is not adopted. The next form, `flow/sram_clock.tcl`, takes the SRAM clock pins off the clock net before the tree and hangs each on the register tree afterwards behind a buffer of its own, from a tap found through buffers only (its first run, K10, had taken two taps behind a clock gate); checked on K9's tree it brings the SRAMs to within about 12 ps of their earliest launching register at FF, banks 1 and 2 excepted (64.9 and 34.8 ps), against up to 95.0 ps late; no stage calls it until a whole tree stage with it has run ([runs/tree-3.rst](runs/tree-3.rst)).
+- The ECO's route and the sign-off run. The route stage gives a clean route of the current flow in 1 h 37 min (R10). The ECO stage's repair on it (E1) changes 303 cells, whose 556 nets the router must route again; with the other nets' wires kept, that route used up the machine's 47 GB in its first iteration three times (E1 to E3), so `flow/eco_route.tcl` now routes every signal net again from its guides, which takes about as long as the route stage (E4 did not finish in this work). Then `make signoff`: GDS, views, the sign-off command and the own checks on the final layout.
+- Setup: -42.3 ps on 102 endpoints on the clean route's extraction (E1), -18.4 ps on 10 after threshold-voltage swaps; the resizer's repair reports +0.1 ps, to be confirmed on the extraction after the ECO's route. Each class that remains is to be read at its cause on that extraction.
+- The clock tree and the SRAMs: register skew 154.3 ps at SS and 86.4 ps at FF at the repaired global route (G13r). With routed wires banks 0, 1 and 2 are clocked 116.6, 88.7 and 47.9 ps after their earliest launching register at SS (G12), since one leaf buffer at the core's north edge drives their three clock pins, 25 fF each, over about 90 um (138 ps of wire delay and 310 ps of slew at bank 0's pin at FF on R6's extraction). A buffer at each SRAM's clock pin (K8) cut bank 0's lateness at FF from 139.8 to 50.4 ps on the first route but made all nine SRAMs later and needed 2,415 more hold buffers, so it is not adopted. The next form, `flow/sram_clock.tcl`, takes the SRAM clock pins off the clock net before the tree and hangs each on the register tree afterwards behind a buffer of its own, from a tap found through buffers only. Hung on ahead of the clock balance (K12), the SRAMs moved with the branches that the balance delayed and came out up to 45.8 ps late at SS. Hung on after the balance, with taps within 80 um and the wire measured in three passes (K13), seven SRAMs come ahead of, or within 18 ps after, their earliest launching register at FF, but banks 1 and 2 find only late leaf buffers near the core's north edge (+131.6 and +110.9 ps at FF), register skew grows to 158.1 ps at SS and the repair needs 585 hold buffers against 305, so no stage calls it. A lead for banks 0 to 2 needs a branch of their own from an early point of the tree ([runs/tree-3.rst](runs/tree-3.rst)).
 - Hold buffers: 10,124 at the tree (K6) and 1,299 more at global route (G13). Read before the repair on K6, the 15 ps margin of the tree stage asks 80.3 ns of delay, 33.0 ns of it at scan inputs (15.5 ns at a 5 ps margin), 28.9 ns at data inputs, of which 258 are the ingress port register at about -87 ps each, and 16.0 ns at SRAM inputs ([runs/route-5.rst](runs/route-5.rst)). The tree stage's margin, the port register's clock and the SRAM clock are the causes to work on.
 - The timing ECO stage (`flow/eco.tcl`, `make eco`): extraction, setup by threshold voltage (`flow/vt_swap.tcl`, tried on R6 as T1), then, only where setup, hold or an electrical limit is still missed, repair at SS and FF, legalisation with unchanged cells locked, the nets of changed cells routed again, antenna repair and fill. Its repair part ran on R4's database up to its incremental global route (setup -88.3 to 0.0 ps by the resizer's figure with 430 resizes); that incremental route is the kind that failed in G7 and G11, and the new detailed route after it costs about as much as the route stage, since the router's iteration 0 routes every net anew (R7). F2's misses stand in `signoff/pending` (setup, hold, slew, routing, LVS shorts, 23 DRC rules, port register skew, clock slew).
 - Static IR drop: VSS dropped 2.77% against 3% in F2, at the far end of the west bank channel, where the VSS strap overhung the bank halo and got no via stack. The M9 straps now alternate every 5.4 um, so every bank channel holds one of each net; the drop has not been measured on a layout of the current flow.
