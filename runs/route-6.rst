@@ -71,6 +71,8 @@ After iteration 1, 1,967 of the 3,618 violations were on M2 (1,215 end-of-line k
 
 The floorplan places the clock pin at 108.852 to 108.876 um, half a track off the M5 grid (tracks at 0.012 + n x 0.048 um), and the pin placer then put ``scan_out[9]`` and ``scan_en`` against both of its sides. The router cleared them at iteration 27, so the floorplan is left as it is; a trial floorplan with the clock pin on a track and 0.5 um kept clear on either side was started and stopped when the route came out clean. The antenna check after the route found no violation (ANT-0001, ANT-0002: 0), so no antenna round ran.
 
+``runs/route.png`` is R10's layout, drawn by ``flow/picture.py`` from a DEF written from ``8_route.odb``.
+
 Against R9, the route of the placement with the five- and six-input AO and OA cells barred (commit ``98ebcd2``) leaves a third fewer violations after iteration 0 and fewer than half after iteration 1, each in about a third of the time, and converges within the four hours that a route may take.
 
 E1 to E4: the timing ECO on R10

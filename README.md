@@ -2,7 +2,7 @@
 
 Adrift-CE is the CSI-RS channel estimator of an NR handset modem, implemented as one flat ASAP7 hard macro (`adrift_ce`) on a single 1,105.92 MHz clock. It takes an occasion's reference REs from the RE demapper on a 256-bit AXI4-Stream port, removes the Gold scrambling, despreads the CDM groups in an eight-bank estimate store, denoises every port-antenna pair with a 64-point IDFT, delay window, threshold and DFT on two butterfly lanes, averages the result per subband and keeps it in a result SRAM that the codebook search reads. The function is specified in [doc/interface.rst](doc/interface.rst) and fixed bit for bit by the reference model in `model/`. The plan, with floorplan, clocking and budgets, is [doc/plan.rst](doc/plan.rst).
 
-<img src="runs/route.png" width="320" alt="layout after one router iteration and fill (R3): eight estimate banks in two columns on the west, result SRAM in the north-east, denoiser between them">
+<img src="runs/route.png" width="320" alt="clean detailed route R10, before the ECO and fill: eight estimate banks in two columns on the west, result SRAM in the north-east, standard cells in the band between the bank columns and in the south-east">
 
 The design is **not signed off**. The outline is frozen with the RTL of commit `5a00112`; the RTL has changed once since, with its reason from the layout (commit `c25c56e`: the register file's read selections written as trees over consecutive entries, [runs/place-9.rst](runs/place-9.rst)). The whole sign-off run F2 of both modes read the R3 layout (one router iteration on the P7 placement): `SIGNOFF FAIL adrift_ce (not signed off): 22 passed; failed: record; open: routing, drc, lvs, slack, clocks, electrical`, with every miss listed in `signoff/pending`. Those misses gather where the router did not finish. The flow has since been reworked at their causes: a placement density derived from the free rows, strips beside the SRAM pin edges cut from the rows, fences for the denoiser and the despreader, M9 straps that give every bank channel both supplies and a clock balance after the tree (commit `ab13c15`); then, since the register file's wiring filled the denoiser fence (up to 92% of the global router's capacity in G6b, and the densest violations of the first router iteration R5), the file's read trees kept over consecutive entries, the synthesis buffers removed before placement and the file placed as an array of entries and bits, which cut its placed nets from 423,000 um (P10) to 108,000 um (P13) and all signal nets by 22% (commit `c25c56e`); and a global route stage in the stock form, one route and the repairs inside an incremental route, which ran to its end on K4 (G10, [runs/grt-3.rst](runs/grt-3.rst)) where the earlier form had stopped (G7). P13 is the current flow's placement and K6 its tree. P13's first global route uses 28.7% of the tracks against 39.5% (G11), and the router's first iteration on it leaves 44,399 violations in 57 minutes against 68,312 in 1 h 44 min (R6, [runs/grt-4.rst](runs/grt-4.rst)). The global route stage now repairs against its first route outside an incremental route, whose route after the repairs had failed on P13 (G11) as on K4 (G7), and a stage of its own routes the repaired placement again from the start: on P13 that reads setup -65.7 ps and hold -21.5 ps with no overflow (G13, G13r, commit `e49185e`, [runs/route-5.rst](runs/route-5.rst)). The route stage runs in one session, since going on from a saved route stopped with DRT-1231 (R7), and the ECO stage first repairs setup by threshold voltage alone, which keeps the route (T1: -191.1 to -158.0 ps on the router's first iteration of the unrepaired P13, the rest needing buffers). The detailed route of the repaired P13 (R9) went from 44,265 violations after iteration 0 (1 h 15 min) to 8,512 after iteration 1 (1 h 38 min, peak 41.9 GB) and was still in iteration 2 when this work stopped, so it did not finish. No layout of the current flow is routed to the end, so F2's sign-off figures stand. Commit `98ebcd2` bars AO221, AO32, OA33 and OA222 cells from synthesis and the resizer, the cells that carried the most M2 violations of R6, as the trial P14 did. The build folder was empty, so the flow ran again from synthesis: its placement and tree (P15, K9) repeat P14 and K7 to the figure, and its first global route (G15) repeats G14's, 1,419,998 um and 27.08% of the tracks against P13's 1,493,393 um and 28.65%; the global route stage's setup repair took that route from -141.0 to -8.5 ps, where P13's had stopped at -67.1 ps (G13), and inserted 1,440 hold buffers, in 30 minutes against 1 h 14 min; routed again from the start, it reads setup -11.9 ps on 38 endpoints and hold -12.8 ps with no overflow (G15r, against G13r's -65.7 ps on 255); the detailed route of this flow has not run ([runs/place-11.rst](runs/place-11.rst)).
 
