@@ -868,8 +868,8 @@ Each run that decided something is listed here, with a record where there is mor
      -
      - `route-6.rst`
    * - E4
-     - this commit's ECO route: every signal net routed again from its guides, 8 threads
-     - stopped when the work ended, before its end
+     - ``a5b6ba5``'s ECO route on E2's 9_eco.odb: every signal net routed again from its guides, 8 threads
+     - 31,255 violations after iteration 0 in 24 min 49 s, peak 39.2 GB (R10: 30,639); stopped in iteration 1 when the work ended
      -
      -
      -

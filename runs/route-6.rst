@@ -100,4 +100,4 @@ Threshold-voltage swaps (``flow/vt_swap.tcl``) took setup to -18.4 ps in four ro
 
 E2 is the same repair with the route, fill and final extraction moved to a session of their own (``flow/eco_route.tcl``, commit ``137eb0c``), 8 threads. The repair repeated E1 to the figure and wrote ``9_eco.odb``. The route session found 556 nets without wires and was killed for memory at 20% of iteration 0 (49.0 GB resident): with the other nets' wires kept, each worker holds them as well, and memory grew faster than in R10 (39.5 GB at 20%, against 23.5 GB). E3, the same session at 4 threads, reached 37.8 GB at 20% after 10 min and used up the machine's memory shortly after; it was stopped.
 
-E4 routes every signal net again from its guides, which the database holds for all 121,537 signal nets, after their wires are removed, so the route is the route stage's workload (R10: 41.4 GB at 8 threads). It was started at 8 threads and stopped when the work ended, before its end; whether it comes out clean, and the timing after it, are not known yet.
+E4 routes every signal net again from its guides, which the database holds for all 121,537 signal nets, after their wires are removed, so the route is the route stage's workload (R10: 41.4 GB at 8 threads). It ran at 8 threads on the ECO stage of ``a5b6ba5`` (9_eco.odb from E2): 556 nets without wires, every signal wire removed, then 31,255 violations after iteration 0 in 24 min 49 s at a peak of 39.2 GB (R10: 30,639 in 23 min 52 s, 38.4 GB). It was stopped in iteration 1 when the work ended, so whether it comes out clean, and the timing after it, are not known yet.

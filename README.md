@@ -6,7 +6,7 @@ Adrift-CE is the CSI-RS channel estimator of an NR handset modem, implemented as
 
 The design is **not signed off**. The outline is frozen with the RTL of commit `5a00112`; the RTL has changed once since, with its reason from the layout (commit `c25c56e`: the register file's read selections written as trees over consecutive entries, [runs/place-9.rst](runs/place-9.rst)). The whole sign-off run F2 of both modes read the R3 layout (one router iteration on the P7 placement): `SIGNOFF FAIL adrift_ce (not signed off): 22 passed; failed: record; open: routing, drc, lvs, slack, clocks, electrical`, with every miss listed in `signoff/pending`. Those misses gather where the router did not finish. The flow has since been reworked at their causes: a placement density derived from the free rows, strips beside the SRAM pin edges cut from the rows, fences for the denoiser and the despreader, M9 straps that give every bank channel both supplies and a clock balance after the tree (commit `ab13c15`); then, since the register file's wiring filled the denoiser fence (up to 92% of the global router's capacity in G6b, and the densest violations of the first router iteration R5), the file's read trees kept over consecutive entries, the synthesis buffers removed before placement and the file placed as an array of entries and bits, which cut its placed nets from 423,000 um (P10) to 108,000 um (P13) and all signal nets by 22% (commit `c25c56e`); and a global route stage in the stock form, one route and the repairs inside an incremental route, which ran to its end on K4 (G10, [runs/grt-3.rst](runs/grt-3.rst)) where the earlier form had stopped (G7). P13 is the current flow's placement and K6 its tree. P13's first global route uses 28.7% of the tracks against 39.5% (G11), and the router's first iteration on it leaves 44,399 violations in 57 minutes against 68,312 in 1 h 44 min (R6, [runs/grt-4.rst](runs/grt-4.rst)). The global route stage now repairs against its first route outside an incremental route, whose route after the repairs had failed on P13 (G11) as on K4 (G7), and a stage of its own routes the repaired placement again from the start: on P13 that reads setup -65.7 ps and hold -21.5 ps with no overflow (G13, G13r, commit `e49185e`, [runs/route-5.rst](runs/route-5.rst)). The route stage runs in one session, since going on from a saved route stopped with DRT-1231 (R7), and the ECO stage first repairs setup by threshold voltage alone, which keeps the route (T1: -191.1 to -158.0 ps on the router's first iteration of the unrepaired P13, the rest needing buffers). The detailed route of the repaired P13 (R9) went from 44,265 violations after iteration 0 (1 h 15 min) to 8,512 after iteration 1 (1 h 38 min, peak 41.9 GB) and was still in iteration 2 when this work stopped, so it did not finish. No layout of the current flow is routed to the end, so F2's sign-off figures stand. Commit `98ebcd2` bars AO221, AO32, OA33 and OA222 cells from synthesis and the resizer, the cells that carried the most M2 violations of R6, as the trial P14 did. The build folder was empty, so the flow ran again from synthesis: its placement and tree (P15, K9) repeat P14 and K7 to the figure, and its first global route (G15) repeats G14's, 1,419,998 um and 27.08% of the tracks against P13's 1,493,393 um and 28.65%; the global route stage's setup repair took that route from -141.0 to -8.5 ps, where P13's had stopped at -67.1 ps (G13), and inserted 1,440 hold buffers, in 30 minutes against 1 h 14 min; routed again from the start, it reads setup -11.9 ps on 38 endpoints and hold -12.8 ps with no overflow (G15r, against G13r's -65.7 ps on 255); the detailed route of this flow has not run ([runs/place-11.rst](runs/place-11.rst)).
 
-The flow of `98ebcd2` now routes clean. On a new machine `make groute` repeated P15, K9, G15 and G15r to the figure (P16, K11, G16, G16r), and the route stage took G16r to 0 violations in 27 router iterations, 1 h 37 min at 8 threads and a peak of 41.4 GB, with no antenna violation (R10, [runs/route-6.rst](runs/route-6.rst)). Its first extraction reads setup -42.3 ps on 102 endpoints, `rf_read` -25.7 ps and hold -10.7 ps on 22 endpoints; threshold-voltage swaps alone take setup to -18.4 ps, and the rest needs 187 buffers for slew, setup repair and 93 hold buffers, whose 556 nets are routed again (E1). With the other nets' wires kept, that route ran out of the machine's 47 GB inside the ECO stage (E1), in a session of its own at 8 threads (E2) and at 4 threads (E3), so the ECO's route session now removes every signal wire and routes the block again from its guides, the route stage's workload (E4, not finished when this work stopped). No sign-off run has read a layout of this flow yet, so the sign-off figures below are still F2's.
+The flow of `98ebcd2` now routes clean. On a new machine `make groute` repeated P15, K9, G15 and G15r to the figure (P16, K11, G16, G16r), and the route stage took G16r to 0 violations in 27 router iterations, 1 h 37 min at 8 threads and a peak of 41.4 GB, with no antenna violation (R10, [runs/route-6.rst](runs/route-6.rst)). Its first extraction reads setup -42.3 ps on 102 endpoints, `rf_read` -25.7 ps and hold -10.7 ps on 22 endpoints; threshold-voltage swaps alone take setup to -18.4 ps, and the rest needs 187 buffers for slew, setup repair and 93 hold buffers, whose 556 nets are routed again (E1). With the other nets' wires kept, that route ran out of the machine's 47 GB inside the ECO stage (E1), in a session of its own at 8 threads (E2) and at 4 threads (E3), so the ECO's route session now removes every signal wire and routes the block again from its guides, the route stage's workload: E4 left 31,255 violations after iteration 0 in 25 min at 39.2 GB, as R10 did, and was stopped in iteration 1 when this work ended. Figures in this README are from commits up to `a5b6ba5`. No sign-off run has read a layout of this flow yet, so the sign-off figures below are still F2's.
 
 ## Targets and results
 
