@@ -62,6 +62,8 @@ write_spef $build_dir/final.spef
 foreach corner $corners {
   read_spef -corner $corner $build_dir/final.spef
 }
+# port budgets against the extracted clock arrival, as in flow/eco.tcl
+read_constraints
 set stage 9_eco
 source flow/report.tcl
 source flow/clock_report.tcl

@@ -3,10 +3,10 @@
 # the route stays as it is. The resizer's own setup repair also buffers, sizes and swaps pins, and
 # each of those needs a new detailed route, which costs about as much as the route stage.
 #
-# Rounds: the worst path to each failing endpoint is read, and the LVT cells on it are swapped,
-# until setup is met, no LVT cell is left on a failing path, or the SLVT share reaches vt_swap_limit
-# percent of the cells. Returns the number of cells swapped.
-proc vt_swap_setup {{vt_swap_limit 25.0} {rounds 20}} {
+# Rounds: the worst path to each endpoint under the margin (ps) is read, and the LVT cells on it
+# are swapped, until setup is met with the margin, no LVT cell is left on such a path, or the SLVT
+# share reaches vt_swap_limit percent of the cells. Returns the number of cells swapped.
+proc vt_swap_setup {{vt_swap_limit 25.0} {margin 0.0} {rounds 20}} {
   global slow
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -26,7 +26,7 @@ proc vt_swap_setup {{vt_swap_limit 25.0} {rounds 20}} {
     set candidates [dict create]
     set failing 0
     foreach path_end [find_timing_paths {*}$slow -path_delay max -group_path_count 100000 \
-                        -endpoint_path_count 1 -slack_max 0] {
+                        -endpoint_path_count 1 -slack_max $margin] {
       incr failing
       foreach pin [[$path_end path] pins] {
         if {![$pin is_driver]} continue

@@ -877,5 +877,25 @@ Each run that decided something is listed here, with a record where there is mor
      -
      -
      - `route-6.rst`
+   * - E5
+     - ``d77a384``'s ECO route (as E4) on E2's 9_eco.odb, 8 threads
+     - final: 31,255 violations after iteration 0, 3,613 after iteration 1, 0 at iteration 25, 1 h 35 min, peak 42.1 GB; antennas 0; fill, final.odb and final.spef; 121,446 cells, 6.1% SLVT
+     - -67.9 (extracted)
+     - -425
+     - -26.3
+     -
+     - 0
+     - 30,236
+     - `route-6.rst`
+   * - F3
+     - ``d77a384`` (E5 layout)
+     - ``make signoff SIGNOFF_ARGS=--record``: GDS, views, sign-off command and own checks; SIGNOFF FAIL (failed: slack, clocks, and routing, drc, lvs and rebuilt on stale pending rows and views only; open: electrical); routing, deck and LVS clean; IR 2.05% VDD, 1.18% VSS at 93.8 mW; own checks pass
+     - -67.9
+     - -425
+     - -26.3
+     -
+     - 0 (routing), 0 (deck, beyond stock rules), 0 (LVS)
+     - 30,236
+     - `signoff-3.rst`
 
 Areas count standard cells and macros (14,029 um2 of macros). The DRC column gives the detailed router's own violation count.

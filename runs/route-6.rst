@@ -101,3 +101,58 @@ Threshold-voltage swaps (``flow/vt_swap.tcl``) took setup to -18.4 ps in four ro
 E2 is the same repair with the route, fill and final extraction moved to a session of their own (``flow/eco_route.tcl``, commit ``137eb0c``), 8 threads. The repair repeated E1 to the figure and wrote ``9_eco.odb``. The route session found 556 nets without wires and was killed for memory at 20% of iteration 0 (49.0 GB resident): with the other nets' wires kept, each worker holds them as well, and memory grew faster than in R10 (39.5 GB at 20%, against 23.5 GB). E3, the same session at 4 threads, reached 37.8 GB at 20% after 10 min and used up the machine's memory shortly after; it was stopped.
 
 E4 routes every signal net again from its guides, which the database holds for all 121,537 signal nets, after their wires are removed, so the route is the route stage's workload (R10: 41.4 GB at 8 threads). It ran at 8 threads on the ECO stage of ``a5b6ba5`` (9_eco.odb from E2): 556 nets without wires, every signal wire removed, then 31,255 violations after iteration 0 in 24 min 49 s at a peak of 39.2 GB (R10: 30,639 in 23 min 52 s, 38.4 GB). It was stopped in iteration 1 when the work ended, so whether it comes out clean, and the timing after it, are not known yet.
+
+E5: the ECO route to the end
+----------------------------
+
+E5 is ``make eco THREADS=8`` of ``d77a384`` on E2's ``9_eco.odb``, alone on the machine: the route session of E4 run to its end. It repeated E4 to the figure for the first iteration and went on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Router iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4 to 24
+     - 25
+   * - R10 (route stage)
+     - 30,639
+     - 3,618
+     - 2,109
+     - 44
+     - 6 to 2
+     - 2 (0 at 27)
+   * - E5 (ECO route)
+     - 31,255
+     - 3,613
+     - 2,080
+     - 40
+     - 8 to 2
+     - 0
+
+The route took 1 h 35 min at a peak of 42.1 GB, the stage 1 h 43 min with the antenna check (0 violations), fill and the extraction. The last two violations were again at the clock pin on the south edge, now against ``scan_out[9]`` (M5 spacing and end-of-line keep-out at x 108.840 to 108.852 um), and were cleared at iteration 25.
+
+The final report, which F3's sign-off command repeated to the tenth of a ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - R10 extracted (E1, before the ECO)
+     - E5 final
+   * - setup, SS
+     - -42.3 ps, 102 endpoints
+     - -67.9 ps, 27 endpoints, TNS -0.425 ns
+   * - ``rf_read``
+     - -25.7 ps
+     - -0.1 ps
+   * - hold
+     - -10.7 ps, 22 endpoints
+     - -26.3 ps, 6 endpoints (scan inputs)
+   * - cells, SLVT
+     - 121,162, 5.6%
+     - 121,446, 6.1%
+
+Register skew on E5 is 143.3 ps at SS and 88.9 ps at FF. The ECO gained on the register file (``rf_read`` from -25.7 to -0.1 ps) and on most of the failing endpoints (102 to 27), but lost on the read crossbar's selection and on scan inputs: its repair read the nets that it edited without any wire. The diagnosis and the fix are in `signoff-3.rst`.
