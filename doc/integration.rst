@@ -163,7 +163,7 @@ A read presented with ``cb_rd_en`` high at an edge returns its word with ``cb_rd
 Clocking
 --------
 
-``clk`` is the block's one clock, with no generated clock and no crossing. All registers capture on the rising edge, and the constraints use the default waveform (50% duty cycle). The tree holds 110 clock gates (``ICGx2_ASAP7_75t_L``) in R4: one on each of the 64 register-file entries and the 16 smoothing bands, three on each estimate bank (the two halves of its write data and its read capture) and six on other register groups. Its insertion delay to the 11,252 registers, from R4's clock report (after one router iteration, with its extraction and the block's 5% derates):
+``clk`` is the block's one clock, with no generated clock and no crossing. All registers capture on the rising edge, and the constraints use the default waveform (50% duty cycle). The tree holds 110 clock gates (``ICGx2_ASAP7_75t_L``): one on each of the 64 register-file entries and the 16 smoothing bands, three on each estimate bank (the two halves of its write data and its read capture) and six on other register groups. Its insertion delay to the 11,252 registers, from E5's clock report (the final layout with its extraction and the block's 5% derates):
 
 .. list-table::
    :header-rows: 1
@@ -174,17 +174,17 @@ Clocking
      - Latest
      - Skew
    * - SS
-     - 316.6 ps
-     - 489.8 ps
-     - 598.8 ps
-     - 282.2 ps
+     - 427.0 ps
+     - 536.8 ps
+     - 570.4 ps
+     - 143.3 ps
    * - FF
-     - 196.9 ps
-     - 303.4 ps
-     - 370.5 ps
-     - 173.6 ps
+     - 269.4 ps
+     - 329.2 ps
+     - 358.4 ps
+     - 88.9 ps
 
-The Liberty views carry the insertion as their minimum and maximum clock tree path, without derates: 317.6 and 555.5 ps at SS and 201.2 and 363.9 ps at FF in R4's views (rising edge).
+The Liberty views carry the insertion as their minimum and maximum clock tree path, without derates: 404.2 and 523.4 ps at SS and 249.4 and 337.8 ps at FF in E5's views (rising edge, W2).
 
 The block assumes of its clock source:
 
@@ -230,7 +230,7 @@ Shift is timed in mode ``shift`` at 10 ns (100 MHz), with 4 ns outside the block
 - There is no lockup latch and no asynchronous set or reset. ``rst_n`` is an ordinary input through the reset register, which is itself on a chain.
 - The nine SRAMs are not scanned and must be black boxes to ATPG. Their read data is captured in registers beside each memory, and logic that only an SRAM observes is tested only through a write and a read of the memory.
 
-The chains were flushed in a zero-delay simulation of the routed netlist of F2 (17 checks passed), after the tree (V2) and after global routing (V3).
+The chains were flushed in a zero-delay simulation of the final netlist of E5 (F3), and before that on the netlists after the tree (V2), after global routing (V3) and of F2.
 
 Power
 -----
@@ -242,16 +242,16 @@ Inside, the rails run on M1 and M2 and reach the M9 straps through via stacks tw
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run F2, on the R3 layout)
+   * - Figure (run F3, on the E5 layout)
      - Value
    * - power on the sign-off workload at TT
-     - 94.2 mW, of which 66.0 mW in the macros, 9.5 mW in the clock and 1.38 mW leakage
+     - 93.8 mW, of which 66.2 mW in the macros, 10.2 mW in the clock and 1.46 mW leakage
    * - static IR drop, ``VDD``
-     - 1.62% (11.3 mV) of the 3% limit, 1.38 points (9.7 mV) left for the levels above
+     - 2.05% (14.3 mV) of the 3% limit, 0.95 points (6.7 mV) left for the levels above
    * - static IR drop, ``VSS``
-     - 2.77% (19.4 mV) of the 3% limit, 0.23 points (1.6 mV) left for the levels above
+     - 1.18% (8.3 mV) of the 3% limit, 1.82 points (12.7 mV) left for the levels above
 
-The drop was computed with the supplies fed over the block's M9 pins, so the top's grid and package must keep the drop up to those pins within the share that is left. ``VSS`` has little room left, with its worst point at the north-west corner beside estimate bank 0.
+The drop was computed with the supplies fed over the block's M9 pins, so the top's grid and package must keep the drop up to those pins within the share that is left. The worst points of both nets lie at the middle of the north edge (x 109 um, y 267 um), at the clock buffers above the bank columns. The macro power is what the SRAMs' typical-only Liberty views give on the workload, 66.2 mW for the nine, above the 38 mW that the specification assumes for analysis (4 mW for each estimate bank and 6 mW for the result memory), so the drop is read on the high side. Both power and drop are estimates.
 
 Views
 -----
@@ -285,7 +285,7 @@ Views
 
 There is no typical-corner view and no timing model of mode ``shift``. The constraints source the clock-arrival helper of the sign-off installation (``/opt/signoff/sdc.tcl``) for their port budgets.
 
-Each Liberty file is written in a session that has only its corner's libraries loaded, with the extraction read, from a copy of the ``func`` constraints without the driving cell. It has no derate and no clock uncertainty, which the top applies with its own. Setup and hold at the inputs are single values for a sharp edge at the pin, counted from the clock edge at the ``clk`` pin, and clock-to-output is a table over the load. The setup figures are negative and the hold figures large because the tree's insertion delay lies between the pin and the registers. The worst figure of each port group in R4's views, with the block's earliest output change taken from the routed block:
+Each Liberty file is written in a session that has only its corner's libraries loaded, with the extraction read, from a copy of the ``func`` constraints without the driving cell. It has no derate and no clock uncertainty, which the top applies with its own. Setup and hold at the inputs are single values for a sharp edge at the pin, counted from the clock edge at the ``clk`` pin, and clock-to-output is a table over the load. The setup figures are negative and the hold figures large because the tree's insertion delay lies between the pin and the registers. The worst figure of each port group in R4's views, with the block's earliest output change taken from the routed block (not yet read again from E5's views, whose worst input setup is -308.2 ps at SS and whose ``s_axis_tready`` clock-to-output is 950.4 ps at SS and 660.7 ps at FF):
 
 .. list-table::
    :header-rows: 1
@@ -326,9 +326,9 @@ Each Liberty file is written in a session that has only its corner's libraries l
      - 804.3 / 499.8 ps
      - 677.8 / 406.2 ps
 
-The Liberty views give each output one clock-to-output for each edge, the late one, and a top that reads them takes it for hold too. On R4's views the block's outputs can change up to 266.0 ps (SS) and 227.0 ps (FF) sooner than the views say, at ``s_axis_tready``. Hold at the top's registers that capture the block's outputs must therefore be checked with the block's netlist and extraction, or with the early figures above, and not with the views alone.
+The Liberty views give each output one clock-to-output for each edge, the late one, and a top that reads them takes it for hold too. On E5's views the block's outputs can change up to 349.4 ps (SS) and 299.4 ps (FF) sooner than the views say, at ``s_axis_tready`` (W2; R4's views: 266.0 and 227.0 ps). Hold at the top's registers that capture the block's outputs must therefore be checked with the block's netlist and extraction, or with the early figures above, and not with the views alone.
 
-``make check-views`` times each view in a wrapper as the top would, and the routed block with its extraction under the same conditions, at each corner. Setup and hold at every input and the late clock-to-output at every output must agree within 2 ps. On R4's views the largest difference was 0.65 ps at SS and 0.64 ps at FF (clock-to-output of ``cb_rd_data[204]``, from the load table), and setup and hold agreed within 0.01 ps. The check prints the early gap as a note without judging it. It also requires the FF view to be faster than the SS view on every clock-to-output arc and on the clock tree path (setup and hold at the inputs move the other way, since the tree shortens more than the input paths), and checks the abstract's size, pin edges and layers, supply pins and obstructions against the floorplan, the GDS's top cell and extent, and that the views agree on the ports.
+``make check-views`` times each view in a wrapper as the top would, and the routed block with its extraction under the same conditions, at each corner. Setup and hold at every input and the late clock-to-output at every output must agree within 2 ps. On E5's views (W2) the largest difference was 0.84 ps at SS and at FF (clock-to-output of ``s_axis_tready``, from the load table), and setup and hold agreed within 0.01 ps. The check prints the early gap as a note without judging it. It also requires the FF view to be faster than the SS view on every clock-to-output arc and on the clock tree path (setup and hold at the inputs move the other way, since the tree shortens more than the input paths), and checks the abstract's size, pin edges and layers, supply pins and obstructions against the floorplan, the GDS's top cell and extent, and that the views agree on the ports.
 
 The following figures rest on the typical-only Liberty of the fakeram SRAMs, whose arcs carry a 10% derate at every corner, and are estimates until real SRAM views replace them: the block's own setup and hold on the paths into and out of the SRAMs, the macro share of the power, and the IR drop that follows from it. The views' port arcs do not pass through an SRAM.
 

@@ -897,5 +897,15 @@ Each run that decided something is listed here, with a record where there is mor
      - 0 (routing), 0 (deck, beyond stock rules), 0 (LVS)
      - 30,236
      - `signoff-3.rst`
+   * - W2
+     - ``d77a384`` (F3's views of E5)
+     - ``flow/check_views.py`` at 4 threads: 54 passed, 0 failed; views and block agree within 0.84 ps
+     -
+     -
+     -
+     -
+     -
+     -
+     - `views-1.rst`
 
 Areas count standard cells and macros (14,029 um2 of macros). The DRC column gives the detailed router's own violation count.

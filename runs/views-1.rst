@@ -37,3 +37,31 @@ Weaknesses found:
 - ``write_timing_model`` writes VDD and VSS as signal inputs. ``flow/views_liberty.tcl`` rewrites them as supply pins with voltage maps, as in the kit's libraries.
 - The kit's SRAMs have no layout, so the GDS holds the nine macros as empty cells.
 - The abstract's obstructions end at y = 268.787 um, the top of the layout's shapes, 1.2 um short of the die's north edge.
+
+W2: the views of E5
+-------------------
+
+W2 is ``python3 flow/check_views.py --build build/flow --threads 4`` on the views that F3's ``make views`` built from E5 (commit ``d77a384``), which are now the ones in ``views/``. The sign-off command's ``rebuilt`` check passes on them (``signoff run --only rebuilt --out build/signoff-rebuilt``: 3 of 3). The check passed 54 items and failed none:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup at 540 input arcs
+     - Hold at 540 input arcs
+     - Clock to output, 522 arcs
+     - Earliest output change before the view's
+   * - SS
+     - 0.00 ps (worst -308.2 ps at ``s_axis_tlast``)
+     - 0.00 ps
+     - 0.84 ps (``s_axis_tready``, 950.4 ps)
+     - 349.4 ps
+   * - FF
+     - 0.00 ps
+     - 0.00 ps
+     - 0.84 ps (``s_axis_tready``, 660.7 ps)
+     - 299.4 ps
+
+The clock tree path of the views is 404.2 to 523.4 ps at SS and 249.4 to 337.8 ps at FF (R4: 317.6 to 555.5 and 201.2 to 363.9 ps). The physical netlist holds 5,621 taps, 72,803 fillers and 93,362 decaps. The abstract, the pins on their edges and layers and the supply straps are as in W1.
+
+A first attempt ran ``make check-views``, which depends on the final database and so started the ECO stage a second time while E6's was running; it was stopped within seconds, before either session wrote a file, and the check was run directly.

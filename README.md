@@ -41,7 +41,7 @@ The figures that rest on the SRAMs' typical-only timing and power views (every p
 
 ## What is closed and what is open
 
-Closed: the interface specification, the reference model and its checks, the RTL of every unit at full size (outline frozen at `5a00112`, RTL changed once since, at `c25c56e`, with its reason from the layout in [runs/place-9.rst](runs/place-9.rst)), the testbench (eleven runs, all passing), coverage and mutants, the constraints of both modes, a flow from synthesis to GDS that `make` rebuilds from the checkout (about 5 h to the final layout at 8 threads, then 45 min for GDS, views and sign-off), a clean detailed route of the block in 1 h 35 min, and on the final layout the sign-off command's routing, deck, LVS, grid, IR, power, placement, macro, constraint, crossing, equivalence and corner checks, with the project's scan shift, four-state reset and floorplan checks. The views in `views/` are built from E5 and pass the sign-off command's `rebuilt` check.
+Closed: the interface specification, the reference model and its checks, the RTL of every unit at full size (outline frozen at `5a00112`, RTL changed once since, at `c25c56e`, with its reason from the layout in [runs/place-9.rst](runs/place-9.rst)), the testbench (eleven runs, all passing), coverage and mutants, the constraints of both modes, a flow from synthesis to GDS that `make` rebuilds from the checkout (about 5 h to the final layout at 8 threads, then 45 min for GDS, views and sign-off), a clean detailed route of the block in 1 h 35 min, and on the final layout the sign-off command's routing, deck, LVS, grid, IR, power, placement, macro, constraint, crossing, equivalence and corner checks, with the project's scan shift, four-state reset and floorplan checks. The views in `views/` are built from E5, pass the sign-off command's `rebuilt` check and the integrator's check of `make check-views` (W2: 54 items, views and block within 0.84 ps).
 
 Open, in the order of the next work:
 
