@@ -163,7 +163,7 @@ A read presented with ``cb_rd_en`` high at an edge returns its word with ``cb_rd
 Clocking
 --------
 
-``clk`` is the block's one clock, with no generated clock and no crossing. All registers capture on the rising edge, and the constraints use the default waveform (50% duty cycle). The tree holds 110 clock gates (``ICGx2_ASAP7_75t_L``): one on each of the 64 register-file entries and the 16 smoothing bands, three on each estimate bank (the two halves of its write data and its read capture) and six on other register groups. Its insertion delay to the 11,252 registers, from E5's clock report (the final layout with its extraction and the block's 5% derates):
+``clk`` is the block's one clock, with no generated clock and no crossing. All registers capture on the rising edge, and the constraints use the default waveform (50% duty cycle). The tree holds 110 clock gates (``ICGx2_ASAP7_75t_L``): one on each of the 64 register-file entries and the 16 smoothing bands, three on each estimate bank (the two halves of its write data and its read capture) and six on other register groups. Its insertion delay to the 11,252 registers, from E6's clock report (the final layout with its extraction and the block's 5% derates):
 
 .. list-table::
    :header-rows: 1
@@ -174,15 +174,15 @@ Clocking
      - Latest
      - Skew
    * - SS
-     - 427.0 ps
-     - 536.8 ps
-     - 570.4 ps
-     - 143.3 ps
+     - 426.6 ps
+     - 536.0 ps
+     - 568.2 ps
+     - 141.6 ps
    * - FF
-     - 269.4 ps
-     - 329.2 ps
-     - 358.4 ps
-     - 88.9 ps
+     - 268.7 ps
+     - 328.6 ps
+     - 358.9 ps
+     - 90.2 ps
 
 The Liberty views carry the insertion as their minimum and maximum clock tree path, without derates: 404.2 and 523.4 ps at SS and 249.4 and 337.8 ps at FF in E5's views (rising edge, W2).
 
@@ -230,7 +230,7 @@ Shift is timed in mode ``shift`` at 10 ns (100 MHz), with 4 ns outside the block
 - There is no lockup latch and no asynchronous set or reset. ``rst_n`` is an ordinary input through the reset register, which is itself on a chain.
 - The nine SRAMs are not scanned and must be black boxes to ATPG. Their read data is captured in registers beside each memory, and logic that only an SRAM observes is tested only through a write and a read of the memory.
 
-The chains were flushed in a zero-delay simulation of the final netlist of E5 (F3), and before that on the netlists after the tree (V2), after global routing (V3) and of F2.
+The chains were flushed in a zero-delay simulation of the final netlists of E5 (F3) and E6 (F4), and before that on the netlists after the tree (V2), after global routing (V3) and of F2.
 
 Power
 -----
@@ -242,10 +242,10 @@ Inside, the rails run on M1 and M2 and reach the M9 straps through via stacks tw
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run F3, on the E5 layout)
+   * - Figure (run F4, on the E6 layout)
      - Value
    * - power on the sign-off workload at TT
-     - 93.8 mW, of which 66.2 mW in the macros, 10.2 mW in the clock and 1.46 mW leakage
+     - 93.8 mW, of which 66.2 mW in the macros, 10.2 mW in the clock and 1.47 mW leakage
    * - static IR drop, ``VDD``
      - 2.05% (14.3 mV) of the 3% limit, 0.95 points (6.7 mV) left for the levels above
    * - static IR drop, ``VSS``

@@ -907,5 +907,25 @@ Each run that decided something is listed here, with a record where there is mor
      -
      -
      - `views-1.rst`
+   * - E6
+     - ``1fa0da3``'s ECO stage on R10 and its route, 8 threads
+     - final: SLVT swaps at 15 ps margin (1,141 cells), 192 slew buffers, setup repair with edited nets estimated from placement (+13.1 ps by its figure), 182 hold buffers; route 31,187 then 3,731 violations, 0 at iteration 20, 1 h 26 min, peak 42.1 GB; 121,845 cells, 6.6% SLVT
+     - -20.9 (extracted)
+     - -105
+     - +6.6
+     -
+     - 0
+     - 30,281
+     - `route-6.rst`
+   * - F4
+     - ``1fa0da3`` (E6 layout)
+     - ``make signoff SIGNOFF_ARGS=--record``: SIGNOFF FAIL (failed: slack, and rebuilt on E5's committed views; open: clocks, electrical); hold, port budgets, routing, deck, LVS, IR (2.05% VDD, 1.18% VSS) pass; own checks pass
+     - -20.9
+     - -105
+     - +6.6
+     -
+     - 0 (routing), 0 (deck, beyond stock rules), 0 (LVS)
+     - 30,281
+     - `signoff-4.rst`
 
 Areas count standard cells and macros (14,029 um2 of macros). The DRC column gives the detailed router's own violation count.

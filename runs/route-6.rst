@@ -156,3 +156,58 @@ The final report, which F3's sign-off command repeated to the tenth of a ps:
      - 121,446, 6.1%
 
 Register skew on E5 is 143.3 ps at SS and 88.9 ps at FF. The ECO gained on the register file (``rf_read`` from -25.7 to -0.1 ps) and on most of the failing endpoints (102 to 27), but lost on the read crossbar's selection and on scan inputs: its repair read the nets that it edited without any wire. The diagnosis and the fix are in `signoff-3.rst`.
+
+E6: the ECO with the edited nets estimated
+------------------------------------------
+
+E6 is ``make eco THREADS=8`` of commit ``1fa0da3`` on R10 (``8_route.odb``): the ECO stage with the fixes that F3 called for (`signoff-3.rst`), then its route session. The extraction and the report before the repair repeat E1 (-42.3 ps), with one endpoint more (103 against 102), ``s_axis_tready``, now that the constraints are read again after the extraction.
+
+- Threshold-voltage swaps at the 15 ps margin: 1,141 cells to SLVT in eight rounds (E1: 379 at 0 ps), setup -18.4 ps.
+- ``repair_design``: 192 buffers on 107 nets for slew (E1: 187 on 109).
+- ``repair_timing -setup`` with the edited nets estimated from placement: 19 buffers, 55 resizes, 36 pin swaps and 6 clones, -18.4 to +13.1 ps by its own figure, one endpoint short of the margin (RSZ-0062).
+- ``repair_timing -hold``: 417 endpoints under the 12 ps margin, worst -22.6 ps at ``denoiser/unload_data[43]/SI``, the scan input that E5 missed by 26.3 ps; 182 hold buffers, +12.0 ps.
+- 744 cells added, resized or moved, 1,434 nets without wires; the global route of the block routed those 1,434 nets (27,300 um) and kept the guides of the others.
+
+The route session routed every signal net from its guides at 8 threads: 31,187 violations after iteration 0, 3,731 after iteration 1, 2,128, 43, then 3 to 2 at the clock pin until iteration 19, and 0 at iteration 20, after 1 h 26 min at a peak of 42.1 GB; no antenna violation. The ECO stage took 16 minutes and the route session 1 h 33 min.
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - E5 (repair with edited nets unestimated)
+     - E6 (edited nets estimated, margins 15 and 12 ps)
+   * - setup, SS
+     - -67.9 ps, 27 endpoints, TNS -425 ps
+     - -20.9 ps, 11 endpoints, TNS -105 ps
+   * - ``rf_read``
+     - -0.1 ps
+     - -20.9 ps, 3 endpoints
+   * - hold, SS and FF
+     - -26.3 ps, 6 endpoints
+     - +6.6 ps
+   * - data slew over 320 ps (the flow's report, both corners)
+     - 62 pins
+     - 104 pins
+   * - register skew, SS / FF
+     - 143.3 / 88.9 ps
+     - 141.6 / 90.2 ps
+   * - cells, SLVT, cell area
+     - 121,446, 6.1%, 16,207 um2
+     - 121,845, 6.6%, 16,252 um2
+
+Hold is met, and the read crossbar's path into ``despreader/base_q[219]`` went from -67.9 to -8.9 ps. What is left is on the register file's read address and on the denoiser's ``unload_data``. The worst path:
+
+::
+
+   denoiser/file/read_addr_q[6]$_DFF_P_/QN   SDFHx4_ASAP7_75t_SL    46.6   593.1
+   denoiser/file/load_slew4930/Y             BUFx24_ASAP7_75t_SL    32.9   626.0
+   ...                                       (four BUFx24)
+   denoiser/file/load_slew4914/Y             BUFx16f_ASAP7_75t_SL  102.0   837.5
+   denoiser/file/rebuffer19838/Y             BUFx2_ASAP7_75t_L      33.8   871.3
+   denoiser/file/rebuffer19835/Y             BUFx6f_ASAP7_75t_L     26.6   897.9
+   ...                                       (five BUFx24)
+   denoiser/file/_37807_/Y                   OR4x2_ASAP7_75t_SL     62.5  1333.5
+   denoiser/gen_lane[0].lane/operand_q[60]$_DFF_P_/D                     1370.9
+   slack (VIOLATED)                                                       -20.9
+
+The two ``rebuffer`` cells are E6's own, an LVT BUFx2 and BUFx6f inside the read address's buffer tree, and the worst slew pins are the same write-crossbar and capture-register pins as on E5, at about 350 ps. Both point the same way: the placement estimate, which the flow takes from the kit's wire resistance and capacitance (32.3 ohm and 0.173 fF per um for signals), reads long nets faster than their route (on E5's worst stage 103.3 ps estimated against 147.2 ps routed), so the repair accepts buffers and slews that the extraction then misses. The next step is to scale the estimate for edited nets to the extraction, measured on the nets of R10, rather than to widen the margins further.
