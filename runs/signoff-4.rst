@@ -93,3 +93,15 @@ What is left
 Setup, on the register file's read address and the denoiser's ``unload_data``, and data slew come from the same cause: the ECO's repair judges the nets it edits by the placement estimate, and that estimate reads long nets faster than their route, so the repair stops short of what the extraction then shows (`route-6.rst`, E6). Clock slew is unchanged from F3: the leaves of bank 5's capture clock reach flops that placement drew to the east edge. Read from ``final.odb`` after F4, the 128 capture registers of banks 0 and 4 stand beside their SRAMs (mean x 22 and 16 um), and those of the other six banks at a mean x of 113 to 155 um, 35 to 60 of them each beyond x = 150 um, while the SRAMs end at x = 100 um. The read crossbar's terms follow them, which is where E5's worst path crossed the core. Each stands in ``signoff/pending`` with F4's figure.
 
 Not checked in F4: the 68 clock pins and the slew pins one by one; the estimate's error across all nets, which is measured next.
+
+The second run, with E6's views committed and the pending rows of F4, on the same build (``--only rebuilt,slack,clocks,electrical --out build/signoff-f4b``):
+
+::
+
+   PASS  rebuilt      3 of 3 items passed, 0 s
+   OPEN  electrical   7 of 13 items passed, 531 s
+   OPEN  slack        35 of 36 items passed, 531 s
+   OPEN  clocks       8 of 10 items passed, 940 s
+   SIGNOFF PARTIAL adrift_ce (not signed off): 1 passed; open: slack, clocks, electrical; not run: ...
+
+Every check that F4 failed is now either passed or open under a pending row with its figure, and every other check passed in F4, so a whole run on this build would end in SIGNOFF OPEN. That whole run has not been made.

@@ -4,7 +4,7 @@ Adrift-CE is the CSI-RS channel estimator of an NR handset modem, implemented as
 
 <img src="runs/route.png" width="320" alt="detailed route R10, before the ECO and fill: eight estimate banks in two columns on the west, result SRAM in the north-east, standard cells in the band between the bank columns and in the south-east">
 
-The design is **not signed off**. The last sign-off run, F4, read the layout E6 (commit `1fa0da3`: the route stage's clean route R10, the timing ECO, its route to zero violations, and fill): `SIGNOFF FAIL adrift_ce (not signed off): 25 passed; failed: slack, rebuilt; open: clocks, electrical`. Routing, the deck, LVS, hold in both modes at every corner, the port budgets, port register skew, the power grid and static IR drop pass on that layout, as do function, equivalence, crossings, coverage and mutants, and the project's own checks. Setup misses by 20.9 ps on 11 endpoints, and clock and data slew are over their limits on 68 and 87 pins ([runs/signoff-4.rst](runs/signoff-4.rst)). `rebuilt` failed only because the committed views were the previous layout's; they are now E6's. The run before, F3 on E5, missed setup by 67.9 ps and hold by 26.3 ps, because the ECO then read every net that it edited without wire ([runs/signoff-3.rst](runs/signoff-3.rst)). Figures in this README are from commits up to `1fa0da3` unless a row names another.
+The design is **not signed off**. The last sign-off run, F4, read the layout E6 (commit `1fa0da3`: the route stage's clean route R10, the timing ECO, its route to zero violations, and fill): `SIGNOFF FAIL adrift_ce (not signed off): 25 passed; failed: slack, rebuilt; open: clocks, electrical`. Routing, the deck, LVS, hold in both modes at every corner, the port budgets, port register skew, the power grid and static IR drop pass on that layout, as do function, equivalence, crossings, coverage and mutants, and the project's own checks. Setup misses by 20.9 ps on 11 endpoints, and clock and data slew are over their limits on 68 and 87 pins ([runs/signoff-4.rst](runs/signoff-4.rst)). `rebuilt` failed only because the committed views were the previous layout's; they are now E6's, and a second run of the failed checks with them and with F4's pending rows gave `rebuilt` PASS and `slack`, `clocks` and `electrical` open, so every miss is listed. The run before, F3 on E5, missed setup by 67.9 ps and hold by 26.3 ps, because the ECO then read every net that it edited without wire ([runs/signoff-3.rst](runs/signoff-3.rst)). Figures in this README are from commits up to `1fa0da3` unless a row names another.
 
 ## Targets and results
 
