@@ -42,7 +42,7 @@ $(eval $(call stamp,cts,flow/cts_repair.tcl flow/clock_report.tcl flow/report.tc
 $(eval $(call stamp,grt,flow/grt.tcl flow/grt_layers.tcl flow/clock_report.tcl flow/report.tcl $(COMMON)))
 $(eval $(call stamp,groute,flow/groute.tcl flow/grt_layers.tcl flow/clock_report.tcl flow/report.tcl $(COMMON)))
 $(eval $(call stamp,route,flow/route.tcl flow/route_violations.tcl $(COMMON)))
-$(eval $(call stamp,eco,flow/eco.tcl flow/vt_swap.tcl flow/grt_layers.tcl flow/report.tcl $(COMMON)))
+$(eval $(call stamp,eco,flow/eco.tcl flow/vt_swap.tcl flow/clock_split.tcl flow/grt_layers.tcl flow/report.tcl $(COMMON)))
 $(eval $(call stamp,eco_route,flow/eco_route.tcl flow/route_violations.tcl flow/clock_report.tcl flow/report.tcl flow/picture.py $(COMMON)))
 $(eval $(call stamp,views,flow/views.tcl flow/views_liberty.tcl constraints/func.sdc constraints/shift.sdc $(COMMON)))
 

@@ -36,12 +36,49 @@ read_constraints
 set stage 9_eco_before
 source flow/report.tcl
 
+# The placement estimate of an edited net, scaled to the extraction. Measured net by net on R10's
+# routed database (its extraction against the placement estimate of the same nets), the wire
+# capacitance agreed within 4 to 8% at the median and was 1.21 to 1.23 times the estimate at the
+# 90th percentile; the wire delay of nets over 12 fF was 0.94 to 0.98 times at the median and 1.32
+# to 1.61 times at the 90th percentile. The repair judges an edited net at that 90th percentile, so
+# that the route does not read it slower than the repair did (E6's worst path lost 34 ps so).
+set scene [sta::cmd_scene]
+set wire_r [expr {1.3 * [est::wire_signal_resistance $scene]}]
+set wire_c [expr {1.2 * [est::wire_signal_capacitance $scene]}]
+foreach scene [sta::scenes] {
+  est::set_h_wire_signal_rc_cmd $scene $wire_r $wire_c
+  est::set_v_wire_signal_rc_cmd $scene $wire_r $wire_c
+}
+# A clock net that the ECO edits runs on M4 to M7, as the tree was built (flow/cts.tcl).
+set_wire_rc -clock -layer M5
+
+# Each cell's footprint and place before any edit, so that the nets of cells that the ECO adds,
+# resizes or moves can have their wires removed for the router. A change of threshold voltage keeps
+# the footprint and the wires.
+proc footprint {inst} {
+  return [list [regsub {_ASAP7_75t_(L|SL|R)$} [[$inst getMaster] getName] {}] [$inst getLocation]]
+}
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [footprint $inst]
+}
+
+# Clock leaves too long for the clock slew limit are split (flow/clock_split.tcl): on E6 the limit
+# of 60 ps at TT was missed on 68 register clock pins, up to 147.6 ps, all of it wire, which a
+# repair of data nets does not touch. Slew at SS reads 1 to 5 ps over TT on those pins; the split
+# aims at 45 ps at SS, which leaves room for the new route.
+source flow/clock_split.tcl
+set split [split_clock_leaves 45.0 30.0 BUFx4_ASAP7_75t_L]
+puts "eco: $split clock buffers split long leaves"
+
 # Setup first by threshold voltage alone (flow/vt_swap.tcl), which keeps every wire. What is left
 # after it, a setup path without an LVT cell, hold or an electrical limit, needs cells added, sized
 # or moved, and then a new detailed route.
-# The margins cover the new route, which moves slack by a few ps, and for setup the placement
-# estimate of an edited net, which on E5's worst path read 44 ps less than its route.
-set setup_margin 15
+# The margins cover the new route of every net (flow/eco_route.tcl), which moves slack by a few ps,
+# and for setup what is left of the estimate's error on edited nets: E6 repaired to +13.1 ps with
+# 15 ps of margin and its route read -20.9 ps.
+set setup_margin 20
 set hold_margin 12
 source flow/vt_swap.tcl
 set swapped [vt_swap_setup 25.0 $setup_margin]
@@ -49,29 +86,24 @@ set left_setup [expr {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_mar
 set left_hold [expr {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin}]
 set left_electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
 puts "eco: $swapped cells swapped to SLVT; left: setup $left_setup, hold $left_hold, electrical $left_electrical"
-set reroute [expr {$left_setup || $left_hold || $left_electrical > 0}]
+set reroute [expr {$split > 0 || $left_setup || $left_hold || $left_electrical > 0}]
 if {!$reroute} {
   puts "eco: no cell to add or move, the route stands"
 }
 
 if {$reroute} {
-  # Each cell's master and place before the repair, so that the nets of cells that the repair adds,
-  # resizes or moves can have their wires removed for the router.
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
-
-  # Unchanged cells are locked during legalisation, so that only new and resized cells move.
-  repair_design
+  # The slew and capacitance limits with a tenth of margin: on E6 the repair met them at its
+  # estimate and the route left 87 pins up to 43 ps over the 320 ps limit at SS (F4).
+  repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin $setup_margin
   # The hold margin also holds 5 ps for a top's flat timing, which reads the block a few ps worse.
   repair_timing -hold -hold_margin $hold_margin
   join_fence
+  # Unchanged cells are locked during legalisation, so that only new and resized cells move.
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]] &&
-        [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName]} {
+        [dict get $before [$inst getName]] eq [footprint $inst]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -86,7 +118,7 @@ if {$reroute} {
   set changed_nets [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    if {[dict exists $before $name] && [dict get $before $name] eq [footprint $inst]} {
       continue
     }
     incr changed_cells
