@@ -927,5 +927,45 @@ Each run that decided something is listed here, with a record where there is mor
      - 0 (routing), 0 (deck, beyond stock rules), 0 (LVS)
      - 30,281
      - `signoff-4.rst`
+   * - M1
+     - ``42ae83e`` (``flow/estimate_error.tcl`` on R10)
+     - placement estimate against extraction, net by net at SS: wire capacitance 1.04 to 1.08 times the estimate at the median, 1.21 to 1.23 at the 90th percentile; wire delay of nets over 12 fF 0.94 to 0.98 times at the median, 1.32 to 1.61 at the 90th percentile
+     -
+     -
+     -
+     -
+     -
+     -
+     - `route-6.rst`
+   * - E7
+     - ``42ae83e``'s ECO stage on R10 and its route, 8 threads
+     - final: 45 clock buffers splitting 30 long leaves, SLVT swaps at 20 ps margin (1,636 cells), 491 slew buffers at 10% margins, setup repair with edited nets estimated at M1's 90th percentile (+4.6 ps by its figure), 164 hold buffers; route 31,052 then 3,893 violations, 0 at iteration 25, 1 h 39 min, peak 42.3 GB; 122,400 cells, 7.2% SLVT; clock slew 39.0 ps at TT; skew 176.2 ps at SS
+     - +0.6 (extracted)
+     - 0
+     - +5.8
+     -
+     - 0
+     - 30,358
+     - `route-6.rst`
+   * - F5
+     - ``42ae83e`` (E7 layout)
+     - ``make signoff SIGNOFF_ARGS=--record`` with E7's views and no pending row: SIGNOFF PASS, 29 passed; own checks pass; IR 2.07% VDD, 1.19% VSS at 93.9 mW; clock slew 39.0 ps; no data slew over the limit
+     - +0.6
+     - 0
+     - +5.8
+     -
+     - 0 (routing), 0 (deck, beyond stock rules), 0 (LVS)
+     - 30,358
+     - `signoff-5.rst`
+   * - W3
+     - ``42ae83e`` (F5's views of E7)
+     - ``flow/check_views.py`` at 4 threads: 54 passed, 0 failed; views and block agree within 0.80 ps
+     -
+     -
+     -
+     -
+     -
+     -
+     - `views-1.rst`
 
 Areas count standard cells and macros (14,029 um2 of macros). The DRC column gives the detailed router's own violation count.

@@ -211,3 +211,70 @@ Hold is met, and the read crossbar's path into ``despreader/base_q[219]`` went f
    slack (VIOLATED)                                                       -20.9
 
 The two ``rebuffer`` cells are E6's own, an LVT BUFx2 and BUFx6f inside the read address's buffer tree, and the worst slew pins are the same write-crossbar and capture-register pins as on E5, at about 350 ps. Both point the same way: the placement estimate, which the flow takes from the kit's wire resistance and capacitance (32.3 ohm and 0.173 fF per um for signals), reads long nets faster than their route (on E5's worst stage 103.3 ps estimated against 147.2 ps routed), so the repair accepts buffers and slews that the extraction then misses. The next step is to scale the estimate for edited nets to the extraction, measured on the nets of R10, rather than to widen the margins further.
+
+M1: the placement estimate against the extraction, net by net
+--------------------------------------------------------------
+
+M1 is ``openroad -threads 4 flow/estimate_error.tcl`` of commit ``42ae83e`` on R10 (``8_route.odb`` and the ECO's ``8_route.spef``): at SS, every signal net with a driver and a load is timed once with the placement estimate (the kit's 32.3 ohm and 0.173 fF per um) and once with the extraction, and its wire capacitance, worst wire delay from driver to load and worst load slew are written for each. ``python3 flow/estimate_error.py`` bins the nets by their estimated wire capacitance (146 load pins without an arrival, on unclocked nets, are counted and left out):
+
+::
+
+   estimated wire cap (fF) | nets | cap ratio median / p90 | delay ratio median / p90 | slew ratio median / p90
+        1 to 3      |  13106 | 1.04 / 1.23 | 1.53 / 2.14 | 1.02 / 1.10
+        3 to 6      |   5398 | 1.04 / 1.21 | 1.42 / 1.88 | 1.05 / 1.19
+        6 to 12     |   5195 | 1.04 / 1.21 | 1.26 / 1.83 | 1.09 / 1.43
+       12 to 25     |   4253 | 1.05 / 1.22 | 0.98 / 1.61 | 1.04 / 1.33
+       25 to inf    |    688 | 1.08 / 1.22 | 0.94 / 1.32 | 1.00 / 1.29
+
+The estimate is right at the median: wire capacitance within 4 to 8%, and the wire delay of nets over 12 fF within 6%. It is wrong in the tail, by a fifth in capacitance and a third to three fifths in delay at the 90th percentile, where a route detours or takes the lower layers. E6's worst path sat in that tail. A repair that wants its edited nets to hold after the route must judge them at the tail, not at the median, so the ECO now scales the estimate of edited nets by 1.3 in resistance and 1.2 in capacitance (1.56 in wire delay), and keeps the extraction for every other net.
+
+E7: long clock leaves split, edited nets estimated at the tail
+-------------------------------------------------------------
+
+E7 is ``make eco THREADS=8`` of commit ``42ae83e`` on R10, the ECO stage in 18 minutes and its route session, alone on the machine. Against E6 the stage changed in four places (``flow/eco.tcl``, ``flow/clock_split.tcl``):
+
+- Clock leaves are split before any other edit. F4 missed the clock slew limit (60 ps at TT) on 68 register clock pins, all on leaves of the estimate banks' gated clocks whose registers placement had spread up to 110 um apart, and the slew at those pins was within 5 ps at SS, TT and FF, so the wire and not the cell sets it. A leaf whose worst register clock pin reads over 45 ps at SS in the extraction keeps the registers within 30 um of its buffer; the others are grouped around the farthest one left, each group within 30 um of it, and each group gets a ``BUFx4_ASAP7_75t_L`` at its centre, fed from the leaf, on a new clock net. On R10: 31 leaves over 45 ps (up to 149.5 ps, bank 5's capture clock), 30 split with 45 buffers, in banks 1, 2, 4, 5 and 6 and one leaf of the root clock. Tried first on R10 in a session of its own: every new leaf read 13 to 42 ps at SS from the placement estimate.
+- The edited nets' estimate is scaled to M1's 90th percentile (1.3 times the resistance, 1.2 times the capacitance).
+- ``repair_design`` keeps a tenth of the slew and capacitance limits in hand (on E6 it met them at its estimate, and F4 found 87 pins up to 43 ps over at SS).
+- The setup margin is 20 ps (E6: 15), and the cells' footprints are compared without the threshold-voltage suffix, so that a swap keeps the cell locked and its wires.
+
+The stage:
+
+- Extraction and report before the repair as E6: setup -42.3 ps (103 endpoints), hold -10.7 ps.
+- Threshold-voltage swaps at the 20 ps margin: 1,636 cells to SLVT in eight rounds (E6: 1,141), setup -18.6 ps, 87 endpoints under the margin.
+- ``repair_design``: 253 slew and 1 capacitance violations at the margins, 491 buffers on 249 nets and 60 resizes (E6: 192 buffers on 107 nets).
+- ``repair_timing -setup``: 118 buffers, 387 resizes (67 up, 320 to SLVT), 70 pin swaps and 11 clones, -18.6 to +4.6 ps by its own figure, 17 endpoints under the margin (RSZ-0062).
+- ``repair_timing -hold``: 458 endpoints under the 12 ps margin, worst -38.4 ps at ``store/gen_bank[1].high_q[20]/SI`` (behind a split leaf), 164 hold buffers, +12.0 ps.
+- 1,353 cells added, resized or moved (largest move 42 um in legalisation), 2,395 nets without wires, routed by the global route of the block in 56,231 um with no overflow.
+
+The route session routed every signal net from its guides at 8 threads: 31,052 violations after iteration 0, 3,893, 2,191, 62, 10, then 3 to 2 at the clock pin until iteration 24, and 0 at iteration 25, in 1 h 38 min 47 s at a peak of 42.3 GB; 1,220,350 um of wire; no antenna violation; fill, ``final.odb``, ``final.v`` and ``final.spef``.
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - E6
+     - E7
+   * - setup, SS
+     - -20.9 ps, 11 endpoints, TNS -105 ps
+     - +0.6 ps, no failing endpoint
+   * - ``rf_read``
+     - -20.9 ps, 3 endpoints
+     - +4.2 ps
+   * - hold, SS and FF
+     - +6.6 ps
+     - +5.8 ps
+   * - data slew and capacitance over the limits (the flow's report, SS and FF)
+     - 104 pins
+     - none
+   * - register clock slew at TT (worst pin, read in a session of its own with E7's extraction)
+     - 147.6 ps (F4)
+     - 39.0 ps, at ``store/gen_bank[6].high_q[32]``
+   * - register skew, SS / FF
+     - 141.6 / 90.2 ps
+     - 176.2 / 110.1 ps
+   * - cells, SLVT, cell area
+     - 121,845, 6.6%, 16,252 um2
+     - 122,400, 7.2%, 16,329 um2
+
+The cost is skew: the split buffers stand in series with the far registers of a leaf, so the latest register at SS (bank 1's write-data half ``high_q``) arrives at 599.0 ps against the earliest at 422.8 ps. The repair read those arrivals, and setup and hold hold with them. The worst setup path is still the register file's read address into lane 1's operand register (+4.2 ps in the ``rf_read`` group), through the same buffer tree as E6 but without E6's LVT rebuffers. The stage took 18 minutes and the route session 1 h 45 min.
