@@ -967,5 +967,15 @@ Each run that decided something is listed here, with a record where there is mor
      -
      -
      - `views-1.rst`
+   * - F6
+     - ``b11a27c`` (E7 layout), clean clone
+     - ``make signoff SIGNOFF_ARGS=--release``, the release run of 1.0: SIGNOFF PASS, 29 passed (lock not applicable in the clone); record figures equal to F5's; own checks pass
+     - +0.6
+     - 0
+     - +5.8
+     -
+     - 0 (routing), 0 (deck, beyond stock rules), 0 (LVS)
+     - 30,358
+     - `signoff-6.rst`
 
 Areas count standard cells and macros (14,029 um2 of macros). The DRC column gives the detailed router's own violation count.
