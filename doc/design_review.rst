@@ -46,7 +46,7 @@ First review
      - The project's own macro models, in which a write replaces the word.
      - ``test=reuse``
    * - R7
-     - An L = 1 fallback cannot meet the occasion latency limit.
+     - At L = 1 an occasion takes about 57,000 cycles (51.5 us): within the 60 us limit, but over the 40,000 cycles that the specification states for L = 2.
      - serious
      - L = 2 is the plan. A move to L = 1 would be a change of the limits.
      - first synthesis, cell count against the plan

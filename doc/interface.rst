@@ -90,7 +90,7 @@ All ports are synchronous to ``clk``. Inputs are sampled at the rising edge and 
      - out
      - 1
      - east
-     - one-cycle pulse: a configuration was rejected or a packet was malformed
+     - high one cycle for each rejected configuration or malformed packet
    * - ``scan_en``
      - in
      - 1
@@ -344,9 +344,9 @@ Occasion flow at the port
 
 A configuration can be sent at any time. It is checked and held in a shadow set. A later configuration that arrives before any RE beat has used the shadow set replaces it, and a rejected one empties it.
 
-The first RE beat of an occasion waits in the ingress buffer until the estimate store is free, that is, until the previous occasion's ``stat_release``. It then takes the shadow set, which becomes the occasion's settings, and the descrambler prepares the four Gold sequences. ``s_axis_tready`` is low for at most 100 cycles while it does so. From then on one beat is accepted per cycle.
+The first RE beat of an occasion waits in the ingress buffer until the estimate store is free, that is, until the previous occasion's ``stat_release``. Because ``s_axis_tready`` is registered, the block takes the first RE beat and at most one more beat before ``s_axis_tready`` goes low, and holds it low until the store is free and the preparation is over. Once the store is free, the first RE beat takes the settings that the shadow set held when the beat arrived, which become the occasion's settings, and the descrambler prepares the four Gold sequences. From the cycle in which the store is free, ``s_axis_tready`` is low for at most 100 cycles in all. From then on one beat is accepted per cycle.
 
-An RE packet whose first beat finds no valid configuration is accepted and discarded without an error, up to and including its beat with ``s_axis_tlast`` high. This covers REs that follow a rejected configuration, REs whose occasion was cut by a reset, and surplus beats after a framing error. A configuration beat inside a discarded packet is checked and held in the shadow set as usual, and serves the next RE packet.
+An RE packet whose first beat finds no valid configuration is accepted and discarded at once, also while the estimate store is busy, without an error, up to and including its beat with ``s_axis_tlast`` high. This covers REs that follow a rejected configuration, REs whose occasion was cut by a reset, and surplus beats after a framing error. A configuration beat inside a discarded packet is checked and held in the shadow set as usual, and serves the next RE packet.
 
 Framing errors
 ~~~~~~~~~~~~~~
@@ -414,7 +414,7 @@ Each tap y of delay n is then windowed and thresholded:
 
 The DFT works in place on the bit-reversed taps and leaves 64 frequency samples in natural order. In stage s (0 to 5), with span ``h = 1 << s`` and blocks of 2h entries, the butterfly takes ``a = x[2hk + j]``, ``b = x[2hk + j + h]`` and ``w = W(j (32 >> s))``.
 
-The round trip of the two transforms and the gain of 64 has unit gain. It is not exact, because the rounding error of each tap returns multiplied by 64: on random multipath channels the model shows about 4.3 LSB rms and at most 32 LSB of error. A tap part beyond -512 to 511 saturates in the window, which clips the estimate (the output shows it from 513, because of the rounding). For a flat channel over N = 64 samples tap 0 equals the despread estimate, so the estimate is unclipped while each part of the channel stays within about +/-723 LSB at the receive antenna (511 x sqrt(2)). Gain control has to keep the received CSI-RS within that range.
+The round trip of the two transforms and the gain of 64 has unit gain. It is not exact, because the rounding error of each tap returns multiplied by 64: on random multipath channels the model shows about 4.2 LSB rms, and single values reach about 50 LSB, so no smaller maximum holds. A tap part beyond -512 to 511 saturates in the window, which clips the estimate (the output shows it from 513, because of the rounding). For a flat channel over N = 64 samples tap 0 equals the despread estimate, so the estimate is unclipped while each part of the channel stays within about +/-723 LSB at the receive antenna (511 x sqrt(2)). Gain control has to keep the received CSI-RS within that range.
 
 Smoothing
 ~~~~~~~~~
@@ -433,7 +433,7 @@ The result memory has 256 words of 256 bits. Pair (p, a) is kept in words ``8p +
 Read port
 ---------
 
-A read presented with ``cb_rd_en`` high in cycle k returns the word at ``cb_rd_addr`` with ``cb_rd_valid`` high in cycle k + 3. A read can be presented in every cycle. Reads always have priority over smoothing writes, so the latency is always three cycles.
+A read presented with ``cb_rd_en`` high in cycle k returns the word at ``cb_rd_addr`` with ``cb_rd_valid`` high in cycle k + 3. A read can be presented in every cycle. Reads always have priority over smoothing writes, so the latency is always three cycles. Each read delays a waiting smoothing write by one cycle, so reads presented in every cycle while the writer owns the memory hold back the smoothing writes, and with them the occasion, for as long as they go on.
 
 After ``stat_done`` the result memory belongs to the reader, and smoothing writes of the next occasion wait until the reader pulses ``cb_rd_done``. The denoiser stalls behind them. A ``cb_rd_done`` pulse counts only when it is presented in the cycle in which ``stat_done`` is high or later. An earlier pulse, or one while the memory already belongs to the writer, is ignored. After reset the memory belongs to the writer.
 
@@ -450,9 +450,13 @@ Status outputs
    * - ``stat_release``
      - for one cycle after the last pair of an occasion has been read from the store
    * - ``stat_error``
-     - for one cycle for each rejected configuration and each framing error
+     - for one cycle for each rejected configuration and each framing error; errors in consecutive cycles keep it high for as many cycles, so errors are counted as cycles high, not as rising edges
 
 The three pulses are independent and can be high in the same cycle. ``stat_release`` of an occasion always comes before its ``stat_done``.
+
+``stat_error`` is high in cycle k + 2 for a beat that transferred in cycle k. The exceptions are the beats that wait in the ingress buffer for an occasion's start: its first RE beat and the one beat that the block takes after it, such as a configuration beat after a one-beat RE packet or right after the first RE beat. These are checked only once the first RE beat goes on, after the previous occasion's ``stat_release`` and the preparation, so their ``stat_error`` can come tens of thousands of cycles later, and while the reader keeps the result memory the wait has no bound.
+
+``stat_error`` names neither its occasion nor its cause (a rejected configuration, an early or a late ``s_axis_tlast``), and a truncated occasion ends with an ordinary ``stat_done``. The codebook search therefore cannot tell from the ports which results are undefined: the sender of the stream, which knows which packets it cut, has to tell the reader.
 
 Requests that meet
 ------------------
@@ -467,7 +471,7 @@ Requests that meet
    * - second configuration before any RE beat used the first
      - replaces the first
    * - RE beat of the next occasion before ``stat_release``
-     - held in the ingress buffer with ``s_axis_tready`` low
+     - held in the ingress buffer; the block takes it and at most one more beat, then holds ``s_axis_tready`` low; once the store is free, low for at most 100 cycles in all
    * - read and smoothing write in one cycle
      - the read goes first, the write waits a cycle
    * - read of a word that the current occasion is writing
@@ -510,7 +514,7 @@ An occasion cut by reset is lost. After reset the shadow set is empty, the store
 Throughput and latency
 ----------------------
 
-A 32-port, four-antenna occasion (N = 64) takes at most 40,000 cycles, 36.2 us, from the transfer of its last RE beat to ``stat_done``, when the result memory is free. The testbench reports it as ``FIGURE occasion_cycles``.
+A 32-port, four-antenna occasion (N = 64) takes at most 40,000 cycles, 36.2 us, from the transfer of its last RE beat to ``stat_done``, while the result memory belongs to the writer and is not read. The testbench reports it as ``FIGURE occasion_cycles``.
 
 Scan
 ----

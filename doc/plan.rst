@@ -148,7 +148,7 @@ The latency runs from the transfer of the last RE beat to ``stat_done``. The den
    * - total
      - 33,980
 
-This is 37.6 us, against the limits of 40,000 cycles and 60 us (66,355 cycles). The budget assumes that the codebook search returns the result memory with ``cb_rd_done`` before the next occasion's first result word is due. L = 2 is the lane count that the specification plans and for which it gives the 40,000 cycles. At L = 1 a pair takes 441 cycles and the occasion about 57,000 cycles (51.5 us), within the 60 us but over the 40,000 cycles.
+This is 30.7 us, against the limits of 40,000 cycles and 60 us (66,355 cycles). The budget assumes that the codebook search returns the result memory with ``cb_rd_done`` before the next occasion's first result word is due. L = 2 is the lane count that the specification plans and for which it gives the 40,000 cycles. At L = 1 a pair takes 441 cycles and the occasion about 57,000 cycles (51.5 us), within the 60 us but over the 40,000 cycles.
 
 The issue order keeps dependent butterflies at least 8 cycles apart. The tightest boundaries are the first IDFT stage boundary and the last DFT stage boundary, where the span is widest, so a lane latency of 7 cycles never stalls. ``model/check_model.py`` checks the order against the latency declared in ``rtl/bfly_lane.sv``.
 
