@@ -145,7 +145,7 @@ check-floorplan: $(BUILD)/5_place.odb
 	$(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_floorplan.log
 
 ci:
-	signoff run signoff/adrift_ce.toml --only lock,design,bench,mutants -j 8 --out build/ci/function
+	signoff run signoff/adrift_ce.toml --only lock,design,bench,mutants,coverage -j 8 --out build/ci/function
 	python3 model/check_model.py
 	$(MAKE) --no-print-directory place BUILD=build/ci/flow THREADS=8 PLACE_TIMING=0
 	signoff run signoff/adrift_ce.toml --early build/ci/flow/5_place.odb --out build/ci/early
