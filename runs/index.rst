@@ -977,5 +977,15 @@ Each run that decided something is listed here, with a record where there is mor
      - 0 (routing), 0 (deck, beyond stock rules), 0 (LVS)
      - 30,358
      - `signoff-6.rst`
+   * - C2
+     - ``c9c2b20``
+     - ``make ci`` through ``.ci/run``, empty HOME: passed in 42 min 6 s beside an 8-thread layout build (function checks with coverage 4 min 32 s, coverage 80 s; placement 25 min)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Areas count standard cells and macros (14,029 um2 of macros). The DRC column gives the detailed router's own violation count.

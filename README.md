@@ -62,7 +62,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/adrift_ce.toml --only lock,design,bench,mutants`, the model's checks (`python3 model/check_model.py`), the flow through placement, `signoff run --early` on the placed database and the floorplan check. It takes about half an hour on 15 cores.
+It runs `signoff run signoff/adrift_ce.toml --only lock,design,bench,mutants,coverage` (coverage is in since the RTL freeze), the model's checks (`python3 model/check_model.py`), the flow through placement, `signoff run --early` on the placed database and the floorplan check. Run C2 (`.ci/run` of `c9c2b20` with an empty HOME) passed in 42 min 6 s, on a machine that ran an 8-thread layout build beside it: the function checks took 4 min 32 s (coverage 80 s), synthesis to the scan netlist 8 min, placement 25 min. That is over the 20-minute aim; placement of the full-size block, which CI has to run, is most of it.
 
 `make signoff` builds every stage into `build/flow`, builds the integration views (`make views`, checked by `make check-views`; see [doc/integration.rst](doc/integration.rst)) and runs `flow/signoff.sh` (`SIGNOFF_ARGS=--record` passes `--record` to the sign-off command, `SIGNOFF_ARGS=--release` its release bars): the sign-off command on `signoff/adrift_ce.toml`, then the project's own checks, which are the floorplan and layout check (`flow/check_floorplan.tcl`, on the final database), the scan shift simulation and its self-test (`tests/scan/scan_shift.py`) and the four-state reset simulation with its self-test (`tests/reset/reset_sim.py`). Read latency and lane latency are checked by the testbench in every run. It takes hours.
 
