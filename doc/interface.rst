@@ -344,7 +344,7 @@ Occasion flow at the port
 
 A configuration can be sent at any time. It is checked and held in a shadow set. A later configuration that arrives before any RE beat has used the shadow set replaces it, and a rejected one empties it.
 
-The first RE beat of an occasion waits in the ingress buffer until the estimate store is free, that is, until the previous occasion's ``stat_release``. Because ``s_axis_tready`` is registered, the block takes the first RE beat and at most one more beat before ``s_axis_tready`` goes low, and holds it low until the store is free and the preparation is over. Once the store is free, the first RE beat takes the settings that the shadow set held when the beat arrived, which become the occasion's settings, and the descrambler prepares the four Gold sequences. From the cycle in which the store is free, ``s_axis_tready`` is low for at most 100 cycles in all. From then on one beat is accepted per cycle.
+The first RE beat of an occasion waits in the ingress buffer until the estimate store is free, that is, until the previous occasion's ``stat_release``. Because ``s_axis_tready`` is registered, the block takes the first RE beat and at most one more beat, and no further beat until the store is free and the preparation is over. Until the one more beat has come, ``s_axis_tready`` can be high in every other cycle. Once the store is free, the first RE beat takes the settings that the shadow set held when the beat arrived, which become the occasion's settings, and the descrambler prepares the four Gold sequences. From the cycle in which the store is free, ``s_axis_tready`` is low for at most 100 cycles in all. From then on one beat is accepted per cycle.
 
 An RE packet whose first beat finds no valid configuration is accepted and discarded at once, also while the estimate store is busy, without an error, up to and including its beat with ``s_axis_tlast`` high. This covers REs that follow a rejected configuration, REs whose occasion was cut by a reset, and surplus beats after a framing error. A configuration beat inside a discarded packet is checked and held in the shadow set as usual, and serves the next RE packet.
 
@@ -471,7 +471,7 @@ Requests that meet
    * - second configuration before any RE beat used the first
      - replaces the first
    * - RE beat of the next occasion before ``stat_release``
-     - held in the ingress buffer; the block takes it and at most one more beat, then holds ``s_axis_tready`` low; once the store is free, low for at most 100 cycles in all
+     - held in the ingress buffer; the block takes it and at most one more beat, and no further beat until the store is free and the preparation is over; until the one more beat has come, ``s_axis_tready`` can be high in every other cycle; once the store is free, low for at most 100 cycles in all
    * - read and smoothing write in one cycle
      - the read goes first, the write waits a cycle
    * - read of a word that the current occasion is writing
