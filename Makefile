@@ -21,7 +21,7 @@ ORFS_RESULTS := $(BUILD)/orfs/results/asap7/adrift_ce/base
 OPENROAD := openroad -exit -no_splash -threads $(THREADS)
 COMMON := flow/load.tcl flow/dont_use.txt constraints/adrift_ce.sdc
 
-.PHONY: synth floorplan pdn scan place tree cts grt groute route eco gds views check-views ci signoff signoff-early grt-usage check-floorplan clean-flow FORCE
+.PHONY: synth floorplan pdn scan place tree cts grt groute route eco gds views check-views ci signoff signoff-early grt-usage check-floorplan lint clean-flow FORCE
 
 # A stage depends on a stamp that holds the checksums of its own inputs. The stamp is rewritten
 # only when they change, so a fresh checkout over a kept build folder rebuilds nothing.
@@ -144,7 +144,13 @@ grt-usage: $(BUILD)/7_grt.odb
 check-floorplan: $(BUILD)/5_place.odb
 	$(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_floorplan.log
 
+# Verilator's -Wall lint of the RTL (tests/lint/waivers.vlt names the warnings kept), after its self-test.
+lint:
+	python3 tests/lint/lint.py --self-test
+	python3 tests/lint/lint.py
+
 ci:
+	$(MAKE) --no-print-directory lint
 	signoff run signoff/adrift_ce.toml --only lock,design,bench,mutants,coverage -j 8 --out build/ci/function
 	python3 model/check_model.py
 	$(MAKE) --no-print-directory place BUILD=build/ci/flow THREADS=8 PLACE_TIMING=0
