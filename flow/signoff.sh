@@ -6,6 +6,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 export FLOW_HOME="${FLOW_HOME:-/opt/orfs/flow}"
+python="${PYTHON_EXE:-python3}"
 build=build/flow
 status=0
 
@@ -25,6 +26,11 @@ own_check() {
   fi
 }
 
+# The sign-off command's DRC reads windows of a die this large and its deck misses gaps at short
+# edges; flow/check_spacing.py measures every metal layer's minimum spacing over the whole GDS.
+own_check spacing_self_test "$python" flow/check_spacing.py --self-test
+own_check spacing "$python" flow/check_spacing.py $build/final.gds --threads 8 --report $build/reports/spacing.txt
+own_check lint python3 tests/lint/lint.py
 own_check layout env BUILD_DIR=$build DATABASE=$build/final.odb \
   openroad -exit -no_splash -threads 8 flow/check_floorplan.tcl
 own_check scan_shift python3 tests/scan/scan_shift.py $build/final.v --work $build/scan_shift
