@@ -36,6 +36,97 @@ read_constraints
 set stage 9_eco_before
 source flow/report.tcl
 
+# Every block pin on a routing track of its layer, and no two pins of a layer closer than its
+# minimum spacing. The floorplan places the clock pin at 108.852 to 108.876 um on M5, its centre
+# 12 nm off the grid (tracks at 0.012 + n x 0.048 um), and the pin placer put scan_out[9]'s pin on
+# the track west of it, 12 nm away where the layer's minimum spacing is 24 nm; the other pins are on
+# tracks. A pin off its grid moves to the nearest track, towards the die's centre on a tie, and its
+# net loses its wires for the route. The move comes after the extraction, so the repair still reads
+# the clock net's old wire, which ends 12 nm from the new pin. A pin that is then closer to another
+# than its layer's spacing stops the stage.
+proc pins_on_tracks {} {
+  global block
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set boxes [$bpin getBoxes]
+      if {[llength $boxes] != 1} {
+        error "eco: pin [$bterm getName] has [llength $boxes] shapes"
+      }
+      set box [lindex $boxes 0]
+      set layer [$box getTechLayer]
+      set grid [$block findTrackGrid $layer]
+      set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
+      if {$vertical} {
+        lassign [$grid getGridPatternX 0] origin count step
+        set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+        set middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+      } else {
+        lassign [$grid getGridPatternY 0] origin count step
+        set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+        set middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
+      }
+      set offset [expr {($centre - $origin) % $step}]
+      if {$offset == 0} continue
+      set low [expr {$centre - $offset}]
+      set high [expr {$low + $step}]
+      if {2 * $offset < $step || (2 * $offset == $step && abs($low - $middle) < abs($high - $middle))} {
+        set shift [expr {$low - $centre}]
+      } else {
+        set shift [expr {$high - $centre}]
+      }
+      set dx [expr {$vertical ? $shift : 0}]
+      set dy [expr {$vertical ? 0 : $shift}]
+      set from [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      set status [$bpin getPlacementStatus]
+      odb::dbBPin_destroy $bpin
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin $layer [expr {[lindex $from 0] + $dx}] [expr {[lindex $from 1] + $dy}] \
+        [expr {[lindex $from 2] + $dx}] [expr {[lindex $from 3] + $dy}]
+      $bpin setPlacementStatus $status
+      set net [$bterm getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts [format "eco: pin %s on %s moved by %+d nm onto a track" [$bterm getName] [$layer getName] $shift]
+      incr moved
+    }
+  }
+  # the pins of each layer against its minimum spacing, after the moves
+  set shapes [dict create]
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        dict lappend shapes [[$box getTechLayer] getName] \
+          [list [$bterm getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$box getTechLayer] getSpacing]]
+      }
+    }
+  }
+  set close 0
+  dict for {layer list} $shapes {
+    set list [lsort -integer -index 1 $list]
+    for {set i 0} {$i < [llength $list]} {incr i} {
+      lassign [lindex $list $i] name x0 y0 x1 y1 spacing
+      for {set j [expr {$i + 1}]} {$j < [llength $list]} {incr j} {
+        lassign [lindex $list $j] other u0 v0 u1 v1
+        if {$u0 >= $x1 + $spacing} break
+        set gx [expr {max(0, max($u0 - $x1, $x0 - $u1))}]
+        set gy [expr {max(0, max($v0 - $y1, $y0 - $v1))}]
+        if {$gx * $gx + $gy * $gy < $spacing * $spacing} {
+          puts "eco: pins $name and $other on $layer closer than $spacing nm"
+          incr close
+        }
+      }
+    }
+  }
+  if {$close > 0} {
+    error "eco: $close pairs of pins closer than their layer's spacing"
+  }
+  return $moved
+}
+set pins_moved [pins_on_tracks]
+puts "eco: $pins_moved pins moved onto tracks"
+
 # The placement estimate of an edited net, scaled to the extraction. Measured net by net on R10's
 # routed database (its extraction against the placement estimate of the same nets), the wire
 # capacitance agreed within 4 to 8% at the median and was 1.21 to 1.23 times the estimate at the
@@ -86,7 +177,7 @@ set left_setup [expr {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_mar
 set left_hold [expr {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin}]
 set left_electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
 puts "eco: $swapped cells swapped to SLVT; left: setup $left_setup, hold $left_hold, electrical $left_electrical"
-set reroute [expr {$split > 0 || $left_setup || $left_hold || $left_electrical > 0}]
+set reroute [expr {$pins_moved > 0 || $split > 0 || $left_setup || $left_hold || $left_electrical > 0}]
 if {!$reroute} {
   puts "eco: no cell to add or move, the route stands"
 }
