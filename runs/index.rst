@@ -987,5 +987,35 @@ Each run that decided something is listed here, with a record where there is mor
      -
      -
      -
+   * - D1
+     - ``2d76246``, GDS of the power grid stage's DEF
+     - ``flow/check_spacing.py`` over the whole die: 1 marker, M5 gap 12.0 nm at (108.840, 0.000) to (108.852, 0.105) um, between ``scan_out[9]`` and ``clk``; exit 1; its self-test passed (6 markers at the 6 gaps under the minimum)
+     -
+     -
+     -
+     -
+     - 1 (M5.S.1, own check)
+     -
+     - `spacing-1.rst`
+   * - L1
+     - ``2e8a940``
+     - ``tests/lint/lint.py``: the RTL passes Verilator's -Wall with two kept warnings; with the scan output's tie-off removed it fails on UNDRIVEN ``scan_out``
+     -
+     -
+     -
+     -
+     -
+     -
+     - `spacing-1.rst`
+   * - C3
+     - ``2d76246``
+     - ``make ci`` through ``.ci/run``, empty HOME: passed in 27 min 14 s beside an 8-thread flow run (lint, design 14/14, bench 14/14, coverage 3/3, mutants 2/2, model checks, placement, early sign-off 4 passed, floorplan check 92 passed)
+     -
+     -
+     -
+     -
+     -
+     -
+     - `spacing-1.rst`
 
 Areas count standard cells and macros (14,029 um2 of macros). The DRC column gives the detailed router's own violation count.

@@ -62,11 +62,11 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/adrift_ce.toml --only lock,design,bench,mutants,coverage` (coverage is in since the RTL freeze), the model's checks (`python3 model/check_model.py`), the flow through placement, `signoff run --early` on the placed database and the floorplan check. Run C2 (`.ci/run` of `c9c2b20` with an empty HOME) passed in 42 min 6 s, on a machine that ran an 8-thread layout build beside it: the function checks took 4 min 32 s (coverage 80 s), synthesis to the scan netlist 8 min, placement 25 min. That is over the 20-minute aim; placement of the full-size block, which CI has to run, is most of it.
+It runs the RTL lint and its self-test (`make lint`: `tests/lint/lint.py`, Verilator's -Wall with the two warnings that `tests/lint/waivers.vlt` keeps; an undriven output, which the bench cannot see since Verilator drives it with zero, fails it), `signoff run signoff/adrift_ce.toml --only lock,design,bench,mutants,coverage` (coverage is in since the RTL freeze), the model's checks (`python3 model/check_model.py`), the flow through placement, `signoff run --early` on the placed database and the floorplan check. Run C3 (`.ci/run` of `2d76246` with an empty HOME) passed in 27 min 14 s, at low priority beside an 8-thread flow run; C2 (`c9c2b20`, before the lint) took 42 min 6 s beside a layout build, of which the function checks took 4 min 32 s and placement 25 min. That is over the 20-minute aim; placement of the full-size block, which CI has to run, is most of it.
 
-`make signoff` builds every stage into `build/flow`, builds the integration views (`make views`, checked by `make check-views`; see [doc/integration.rst](doc/integration.rst)) and runs `flow/signoff.sh` (`SIGNOFF_ARGS=--record` passes `--record` to the sign-off command, `SIGNOFF_ARGS=--release` its release bars): the sign-off command on `signoff/adrift_ce.toml`, then the project's own checks, which are the floorplan and layout check (`flow/check_floorplan.tcl`, on the final database), the scan shift simulation and its self-test (`tests/scan/scan_shift.py`) and the four-state reset simulation with its self-test (`tests/reset/reset_sim.py`). Read latency and lane latency are checked by the testbench in every run. It takes hours.
+`make signoff` builds every stage into `build/flow`, builds the integration views (`make views`, checked by `make check-views`; see [doc/integration.rst](doc/integration.rst)) and runs `flow/signoff.sh` (`SIGNOFF_ARGS=--record` passes `--record` to the sign-off command, `SIGNOFF_ARGS=--release` its release bars): the sign-off command on `signoff/adrift_ce.toml`, then the project's own checks, which are the spacing check of every metal layer over the whole GDS and its self-test (`flow/check_spacing.py`), the RTL lint, the floorplan and layout check (`flow/check_floorplan.tcl`, on the final database), the scan shift simulation and its self-test (`tests/scan/scan_shift.py`) and the four-state reset simulation with its self-test (`tests/reset/reset_sim.py`). Read latency and lane latency are checked by the testbench in every run. It takes hours.
 
-Stage targets, each saving a database: `make synth`, `floorplan`, `pdn`, `scan`, `place`, `tree`, `cts`, `grt` (the first global route, kept as `7_grt_first.odb`, and the repairs against it), `groute` (the repaired placement routed again from the start), `route` (the detailed route, in one session), `eco` (`flow/eco.tcl`: extraction, long clock leaves split (`flow/clock_split.tcl`), setup by threshold voltage, then the repair at SS and FF with edited nets estimated at the extraction's 90th percentile, and a global route of the block; `flow/eco_route.tcl`: the detailed route of every net from its guides, antenna check, fill and the final database, netlist and extraction) and `gds`, with `BUILD=` for the folder (default `build/flow`) and `THREADS=`. A stage is redone when the checksum of its own inputs changes. `make signoff-early` and `make check-floorplan` check a placed database; `make grt-usage` writes the first global route's usage against capacity in 10 um bins (`flow/grt_usage.tcl`) with a summary and a map (`flow/usage_map.py`), by which a placement is judged before detailed routing; `python3 flow/drc_map.py` maps the detailed router's report; `flow/estimate_error.tcl` with `flow/estimate_error.py` measures the placement estimate against the extraction on the routed database (M1); `python3 flow/port_table.py build/flow/check_views` prints the integration manual's port table from the tables of `make check-views`. `python3 model/make_cases.py` regenerates the test cases in `tests/cases/`.
+Stage targets, each saving a database: `make synth`, `floorplan`, `pdn`, `scan`, `place`, `tree`, `cts`, `grt` (the first global route, kept as `7_grt_first.odb`, and the repairs against it), `groute` (the repaired placement routed again from the start), `route` (the detailed route, in one session), `eco` (`flow/eco.tcl`: extraction, block pins moved onto their layer's tracks with their spacing checked, long clock leaves split (`flow/clock_split.tcl`), setup by threshold voltage, then the repair at SS and FF with edited nets estimated at the extraction's 90th percentile, and a global route of the block; `flow/eco_route.tcl`: the detailed route of every net from its guides, antenna check, fill and the final database, netlist and extraction) and `gds`, with `BUILD=` for the folder (default `build/flow`) and `THREADS=`. A stage is redone when the checksum of its own inputs changes. `make signoff-early` and `make check-floorplan` check a placed database; `make grt-usage` writes the first global route's usage against capacity in 10 um bins (`flow/grt_usage.tcl`) with a summary and a map (`flow/usage_map.py`), by which a placement is judged before detailed routing; `python3 flow/drc_map.py` maps the detailed router's report; `flow/estimate_error.tcl` with `flow/estimate_error.py` measures the placement estimate against the extraction on the routed database (M1); `python3 flow/port_table.py build/flow/check_views` prints the integration manual's port table from the tables of `make check-views`. `python3 model/make_cases.py` regenerates the test cases in `tests/cases/`.
 
 ## Tools
 
@@ -75,11 +75,11 @@ Stage targets, each saving a database: `make synth`, `floorplan`, `pdn`, `scan`,
 | `signoff` (the machine's sign-off command) | every sign-off check, configured in `signoff/adrift_ce.toml` with the locked limits |
 | OpenROAD-flow-scripts and Yosys with `read_slang` | synthesis |
 | OpenROAD | floorplan, power grid, scan, placement, clock tree, routing, fill |
-| Verilator | testbench runs, through `signoff` |
+| Verilator | testbench runs, through `signoff`; the RTL lint (`tests/lint/`) |
 | Icarus Verilog | the scan shift and four-state reset simulations |
 | SymbiYosys with Yosys and `read_slang` | the proof that the surviving mutant is unobservable (`tests/formal/`) |
 | Python 3 | reference model and test cases |
-| KLayout | GDS merge (through the stock flow's step), layout pictures |
+| KLayout | GDS merge (through the stock flow's step), layout pictures, the spacing check (`flow/check_spacing.py`) |
 
 ## Layout of the repository
 
@@ -91,6 +91,7 @@ Stage targets, each saving a database: `make synth`, `floorplan`, `pdn`, `scan`,
 | `tests/models/` | simulation models of the SRAM macros and the clock-gate cell |
 | `tests/unit/` | the denoiser's own bench |
 | `tests/scan/`, `tests/reset/` | scan shift and four-state reset simulations of a gate-level netlist |
+| `tests/lint/` | Verilator's -Wall lint of the RTL, with the warnings that the RTL keeps and their reasons |
 | `tests/formal/` | formal proof about the surviving control mutant |
 | `model/` | reference model, its checks and the twiddle ROM generator |
 | `constraints/` | SDC for the flow and for modes `func` and `shift` |
