@@ -36,7 +36,7 @@ read_constraints
 set stage 9_eco_before
 source flow/report.tcl
 
-# Every block pin on a routing track of its layer, and no two pins of a layer closer than its
+# Every signal pin of the block on a routing track of its layer, and no two pins of a layer closer than its
 # minimum spacing. The floorplan places the clock pin at 108.852 to 108.876 um on M5, its centre
 # 12 nm off the grid (tracks at 0.012 + n x 0.048 um), and the pin placer put scan_out[9]'s pin on
 # the track west of it, 12 nm away where the layer's minimum spacing is 24 nm; the other pins are on
@@ -48,6 +48,8 @@ proc pins_on_tracks {} {
   global block
   set moved 0
   foreach bterm [$block getBTerms] {
+    # supply pins are the grid's straps, which pdngen places
+    if {[lsearch {POWER GROUND} [$bterm getSigType]] >= 0} continue
     foreach bpin [$bterm getBPins] {
       set boxes [$bpin getBoxes]
       if {[llength $boxes] != 1} {
