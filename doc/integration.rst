@@ -1,7 +1,7 @@
 Integration manual
 ==================
 
-Adrift-CE is delivered as ``adrift_ce``, one flat ASAP7 hard macro of 122,400 placed cells (E7) with nine SRAMs, on one clock ``clk`` of 1,105.92 MHz (period 904.2 ps). This manual gives what the modem's top level needs to place, connect, time, test and power the block. Figures taken from the layout name the run that made them. The block is signed off on the layout E7 (sign-off run F5: ``SIGNOFF PASS``), and the views are built from that layout. What is still open, none of it a sign-off item, is listed in the README, under "What is closed and what is open".
+Adrift-CE is delivered as ``adrift_ce``, one flat ASAP7 hard macro of 122,400 placed cells (E7) with nine SRAMs, on one clock ``clk`` of 1,105.92 MHz (period 904.2 ps). This manual gives what the modem's top level needs to place, connect, time, test and power the block. Figures taken from the layout name the run that made them. The block is signed off on the layout E7 (sign-off run F5: ``SIGNOFF PASS``), and the views are built from that layout. E7 has one DRC fault that the sign-off command did not report: the clock pin stands 12 nm from ``scan_out[9]``'s pin on M5, where the minimum spacing is 24 nm (see Pins). What else is open, none of it a sign-off item, is listed in the README, under "What is closed and what is open".
 
 Outline
 -------
@@ -49,7 +49,7 @@ Pins
      - ``VDD``, ``VSS``, 20 straps each
      - straps from y = 2.15 to 267.85 um
 
-Signal pins are 0.024 um wide on a pitch of 0.096 um and reach 0.084 um into the block from its edge. ``clk`` is the one pin at the middle of the south edge (x = 108.864 um), 0.168 um deep. On the west and east edges the pins stand in the order of their names, buses in bit order, and the south pins are spread by the pin placer. The positions are those of R4's abstract.
+Signal pins are 0.024 um wide on a pitch of 0.096 um and reach 0.084 um into the block from its edge. ``clk`` is the one pin at the middle of the south edge (x = 108.864 um), 0.168 um deep. In E7's abstract its centre is 12 nm off the M5 track grid and its edge 12 nm from ``scan_out[9]``'s pin; the flow's ECO stage now moves it 12 nm east, onto the track at x = 108.876 um, 24 nm from the pins on either side, and the abstract changes with it once that layout is signed off. On the west and east edges the pins stand in the order of their names, buses in bit order, and the south pins are spread by the pin placer. The positions are those of R4's abstract.
 
 Keep-out
 ~~~~~~~~

@@ -51,12 +51,12 @@ The integration manual gives the block's size, pins, clocking, reset, scan, powe
 Known limits and open items
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-None of these is a sign-off item.
+None of these is a sign-off item but the spacing at the clock pin, a DRC fault that the sign-off command did not report.
 
 - Setup at SS is met by 0.6 ps only.
 - Register clock skew is 176.2 ps at SS and 110.1 ps at FF (E7), above the tenth of the period that closure aimed at, after the ECO split 30 long clock leaves; the capture registers of six estimate banks are placed east of their SRAMs, which a region per bank column in placement would correct.
 - Seven of the nine SRAMs are clocked after their earliest launching register, by up to 73.6 ps at SS and 81.9 ps at FF (E7), where the plan has them ahead.
-- The clock pin sits half a track off the M5 grid; the router clears its neighbours only after about twenty iterations.
+- The clock pin sits 12 nm off the M5 track grid and 12 nm from ``scan_out[9]``'s pin, where M5's minimum spacing is 24 nm, so the layout of release 1.0 breaks M5.S.1 at x = 108.840 um on the south edge. The sign-off command's DRC did not report it: it reads only windows of a die this large, and its deck misses gaps at short edges. The project's spacing check over the whole GDS, written after the release, finds this gap (run D1, on the floorplan's pins, which the release's layout keeps). The router clears the wires beside the pin only after about twenty iterations.
 - The SRAMs are the kit's fakeram models: typical-only timing and power views with a 10% derate, and no layout in the GDS. Every path through an SRAM, the power and the IR drop are estimates until real SRAM views replace them.
 - There is no typical-corner view and no timing model of mode ``shift``; the views give the late clock-to-output only, and the block's outputs can change up to 314.2 ps (SS) and 268.4 ps (FF) sooner (W3).
 - Gate-level simulations are zero-delay, and the RTL assertions have had no four-state run.

@@ -1017,5 +1017,25 @@ Each run that decided something is listed here, with a record where there is mor
      -
      -
      - `spacing-1.rst`
+   * - R11
+     - ``2d76246`` (stages up to the route as ``42ae83e``), empty build folder, 8 threads
+     - synthesis to detailed route from nothing: placement +7.6 ps (P16), tree and repair +3.6 / -26.6 ps (K11), first global route -168.0 ps and 1,419,998 um (G16), route 30,639 then 3,618 violations, 0 at iteration 27, 1 h 49 min, peak 41.7 GB (R10); 3 h 47 min in all
+     -
+     -
+     -
+     - 0
+     - 0
+     -
+     - `spacing-1.rst`
+   * - E8
+     - ``9255788``'s ECO stage on R11
+     - the clock pin moved 12 nm east onto its M5 track, then the ECO as E7 (45 split buffers, 1,636 SLVT swaps, 491 slew and 164 hold buffers); its route of every net was running when the record was written; the first start (``2d76246``) stopped at the supply pin VSS
+     - -42.3 (before repair)
+     -
+     - -10.7 (before repair)
+     -
+     -
+     -
+     - `spacing-1.rst`
 
 Areas count standard cells and macros (14,029 um2 of macros). The DRC column gives the detailed router's own violation count.

@@ -51,3 +51,48 @@ C3: CI with the lint
 --------------------
 
 ``.ci/run`` in a clean clone of ``2d76246`` with an empty HOME, at low priority beside the 8-thread flow run of the same commit: passed in 27 min 14 s. The lint and its self-test passed; lock not applicable, design 14/14, bench 14/14, coverage 3/3, mutants 2/2; the model's checks, the placement, ``signoff run --early`` (4 passed) and the floorplan check (92 passed).
+
+R11: the flow from an empty build folder
+----------------------------------------
+
+R11 is ``make gds BUILD=build/flow THREADS=8`` from an empty build folder, started on the files of ``d97a593`` (the ECO stage's script was changed before that stage began; the stages up to the route are those of ``42ae83e``), alone on the machine apart from C3. Each stage repeated the figures of the runs that built E7's database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Ended after the start
+     - Figures
+     - Earlier run with the same figures
+   * - synthesis to scan
+     - 6 min
+     -
+     -
+   * - placement
+     - 41 min
+     - setup +7.6 ps, hold +11.6 ps (ideal clock), 28,676 um2 with macros
+     - P16
+   * - clock tree and repair
+     - 1 h 7 min
+     - setup +3.6 ps, hold -26.6 ps on 74 endpoints, register skew 142.7 ps at SS
+     - K11
+   * - global route stage
+     - 1 h 52 min
+     - first route: setup -168.0 ps on 1,069 endpoints, 1,419,998 um
+     - G16
+   * - detailed route
+     - 3 h 47 min
+     - 30,639 violations after iteration 0, 3,618 after iteration 1, 0 at iteration 27; 1 h 49 min in the router, peak 41.7 GB
+     - R10
+
+E8: the ECO stage with the pin move
+-----------------------------------
+
+The first start of the ECO stage (commit ``2d76246``) stopped in its pin move at the supply pin VSS, whose 20 M9 straps are its shapes (``Error: eco.tcl, 127 eco: pin VSS has 20 shapes``); the move now reads signal pins only (``9255788``), and the stage ran again on R11's route. Before its repair it read what E7's read (setup -42.3 ps, ``rf_read`` -25.7 ps, hold -10.7 ps), moved one pin::
+
+   eco: pin clk on M5 moved by +12 nm onto a track
+   eco: 1 pins moved onto tracks
+   eco: 45 clock buffers split long leaves
+   eco: 1636 cells swapped to SLVT; left: setup 1, hold 1, electrical 439
+
+and then inserted 491 slew buffers and 164 hold buffers, as E7's stage did, and left 2,395 nets to route again; with the clock net, whose wire the pin move removed, the route stage found 2,396. When this record was written that route was running; the layout, its spacing check and its sign-off are still to come.

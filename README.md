@@ -4,7 +4,9 @@ Adrift-CE is the CSI-RS channel estimator of an NR handset modem, implemented as
 
 <img src="runs/route.png" width="320" alt="final layout E7 with fill: eight estimate banks in two columns on the west, result SRAM in the north-east, standard cells in the band between the bank columns and in the south-east">
 
-The design is **signed off**: sign-off run F5, of commit `42ae83e` on the layout E7 (the route stage's clean route R10, the timing ECO with its route to zero violations, and fill), gave `SIGNOFF PASS adrift_ce: 29 passed; not applicable: frozen, antenna, levels, faults, record` in modes `func` and `shift` at SS, TT and FF, and the project's own checks passed ([runs/signoff-5.rst](runs/signoff-5.rst)). Setup at SS is met by 0.6 ps, the thinnest figure of the run. Release 1.0 is commit `b11a27c` (tag `v1.0`), whose release run F6 (`make signoff SIGNOFF_ARGS=--release` from a clean clone) gave `SIGNOFF PASS` with every figure equal to F5's ([doc/release.rst](doc/release.rst), [runs/signoff-6.rst](runs/signoff-6.rst)). F5 and F6 ran over a build folder whose every stage matches the commit's files by checksum; a rebuild from an empty folder (about 5 h 45 min) has not been run at these commits. Figures in this README are from commit `42ae83e` unless a row names another.
+The design is **signed off**: sign-off run F5, of commit `42ae83e` on the layout E7 (the route stage's clean route R10, the timing ECO with its route to zero violations, and fill), gave `SIGNOFF PASS adrift_ce: 29 passed; not applicable: frozen, antenna, levels, faults, record` in modes `func` and `shift` at SS, TT and FF, and the project's own checks passed ([runs/signoff-5.rst](runs/signoff-5.rst)). Setup at SS is met by 0.6 ps, the thinnest figure of the run. Release 1.0 is commit `b11a27c` (tag `v1.0`), whose release run F6 (`make signoff SIGNOFF_ARGS=--release` from a clean clone) gave `SIGNOFF PASS` with every figure equal to F5's ([doc/release.rst](doc/release.rst), [runs/signoff-6.rst](runs/signoff-6.rst)). F5 and F6 ran over a build folder whose every stage matches the commit's files by checksum. Figures in this README are from commit `42ae83e` unless a row names another.
+
+E7 breaks one design rule that the sign-off command did not report: the clock pin, which the floorplan places 12 nm off the M5 track grid, stands 12 nm from `scan_out[9]`'s pin, where M5's minimum spacing is 24 nm (M5.S.1, at x = 108.840 um on the south edge). The command's DRC reads only windows of a die this large, and its deck misses gaps at short edges; `signoff/pending` holds a 'tool:' row for it, and the project's spacing check over the whole GDS (`flow/check_spacing.py`, run by `make signoff`) stands in. It finds this gap on a GDS of the floorplan (D1); E7 keeps the floorplan's pins, since its ECO moved none. From commit `9255788` the ECO stage moves the clock pin onto its track. The layout of that flow, E8, was still in its ECO route when this README was written: it has not been through the spacing check or sign-off, and the views in `views/` are still E7's. The signed-off layout is therefore still E7, with this fault. The rebuild of that flow from an empty build folder (R11, 8 threads) repeated every figure of the earlier runs up to the detailed route, which came out clean at iteration 27 as R10 did.
 
 ## Targets and results
 
@@ -33,7 +35,7 @@ Run names refer to the table in [runs/index.rst](runs/index.rst), which gives ea
 | global route | no overflow | 0 overflow, 27.2% of the tracks | G16r | met |
 | routing layers | signals M1 to M7 | signal wire on M2 to M7 only, clock on M4 to M7 | F5, E7 | met |
 | static IR drop | 3% per rail | VDD 2.07% (14.5 mV), VSS 1.19% (8.3 mV), at 93.9 mW on the sustained workload | F5 | met |
-| DRC, LVS, antennas | clean | routing and LVS clean; the deck clean but for the rules that stock blocks also break; no antenna violation in the router's check (the kit has no antenna rules for sign-off) | F5, E7 | met |
+| DRC, LVS, antennas | clean | one M5 gap of 12 nm (minimum 24 nm) between the clock pin and `scan_out[9]`'s pin, found by the own spacing check on the floorplan's pins, which E7 keeps; the sign-off command's deck clean but for the rules that stock blocks also break (it reads windows and misses this gap); routing and LVS clean; no antenna violation in the router's check (the kit has no antenna rules for sign-off) | D1, F5, E7 | not met on E7; the ECO stage of `9255788` moves the pin, its layout E8 not yet checked |
 
 The cell count of the plan (52,000) was an estimate and is corrected by synthesis to about 108,000 (commit `c25c56e` and later; about 98,000 before the register file's read trees were kept). The locked ceiling for the synthesized netlist is 156,000 cells. L stays at 2, as the specification plans it and gives the occasion latency for it. At L = 1 an occasion takes about 57,000 cycles (51.5 us), within the 60 us but over the 40,000 cycles that the specification's latency goal states for L = 2, so the size estimate is corrected instead.
 
@@ -45,16 +47,17 @@ Closed: the interface specification, the reference model and its checks, the RTL
 
 What closed the last items, in E7 ([runs/route-6.rst](runs/route-6.rst)): the ECO splits every clock leaf whose register clock pins read over 45 ps at SS (45 buffers on 30 leaves of the estimate banks' gated clocks), judges the nets that it edits at the 90th percentile of the extraction against the placement estimate as measured on R10 (M1: 1.3 times the resistance, 1.2 times the capacitance), and repairs slew with a tenth of margin.
 
-Open, none of them a sign-off item:
+Open (the clock pin's spacing is a DRC fault; the others are not sign-off items):
 
 - Setup at SS is met by 0.6 ps. The ECO's route of every net moved the worst path by about 4 ps against the stage's estimate, so a change anywhere upstream must be expected to need the ECO again.
 - Register skew is 176.2 ps at SS, above the tenth of the period that closure aimed at; the split buffers added about 30 ps at the latest registers. The causes sit in placement: the capture registers of six estimate banks are drawn east of their SRAMs (mean x 113 to 155 um against SRAMs ending at x = 100 um), so their leaves and the read crossbar's selection cross the core. A region per bank column in the placement stage is the change that the records point to.
 - The SRAM clocks: seven of the nine SRAMs are clocked after their launching registers, which costs hold buffers at their inputs. Hanging the SRAMs on the register tree after the clock balance (K13, [runs/tree-3.rst](runs/tree-3.rst)) brought seven SRAMs ahead but left banks 1 and 2 late, so no stage calls `flow/sram_clock.tcl`.
-- The clock pin sits half a track off the M5 grid, and the router spends about twenty iterations on its neighbours before it clears them (R10, E5, E6, E7).
-- A rebuild of the whole flow from an empty build folder at `42ae83e` has not been run; every stage of the folder that F5 read matches the commit's files by checksum.
+- The floorplan places the clock pin 12 nm off the M5 track grid and 12 nm from `scan_out[9]`'s pin, under M5's minimum spacing of 24 nm; E7 has this gap (above). The ECO stage moves the pin onto its track (from `9255788`), so its layout E8 should be free of it, but E8 has not yet been finished, checked or signed off. Placing the pin on its track in the floorplan itself would change the placement and every stage after it, and waits for the next closure of the whole flow.
+- The sign-off command's DRC reads 36 windows of 10 um, or a fifth of the die's windows, and its deck misses gaps at short edges: `signoff/pending` holds its 'tool:' row, and the own spacing check stands in.
+- A rebuild of the whole flow from an empty build folder to the final layout has not been finished: R11 (commit `2d76246`, whose stages up to the route are those of `42ae83e`) repeated every stage up to the detailed route, and its ECO stage, which moves the clock pin, is E8.
 - Gate-level simulations are zero-delay, and the RTL assertions have had no four-state run, since Icarus rejects concurrent assertions.
 
-`signoff/pending` is empty.
+`signoff/pending` holds one row, the 'tool:' row of the sign-off command's DRC.
 
 ## Using the repository
 
