@@ -1029,7 +1029,7 @@ Each run that decided something is listed here, with a record where there is mor
      - `spacing-1.rst`
    * - E8
      - ``9255788``'s ECO stage on R11
-     - the clock pin moved 12 nm east onto its M5 track, then the ECO as E7 (45 split buffers, 1,636 SLVT swaps, 491 slew and 164 hold buffers); its route of every net was running when the record was written; the first start (``2d76246``) stopped at the supply pin VSS
+     - the clock pin moved 12 nm east onto its M5 track, then the ECO as E7 (45 split buffers, 1,636 SLVT swaps, 491 slew and 164 hold buffers); its route of every net: 30,879 then 3,783 violations, in its third iteration when the record was written; the first start (``2d76246``) stopped at the supply pin VSS
      - -42.3 (before repair)
      -
      - -10.7 (before repair)

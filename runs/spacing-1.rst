@@ -95,4 +95,4 @@ The first start of the ECO stage (commit ``2d76246``) stopped in its pin move at
    eco: 45 clock buffers split long leaves
    eco: 1636 cells swapped to SLVT; left: setup 1, hold 1, electrical 439
 
-and then inserted 491 slew buffers and 164 hold buffers, as E7's stage did, and left 2,395 nets to route again; with the clock net, whose wire the pin move removed, the route stage found 2,396. When this record was written that route was running; the layout, its spacing check and its sign-off are still to come.
+and then inserted 491 slew buffers and 164 hold buffers, as E7's stage did, and left 2,395 nets to route again; with the clock net, whose wire the pin move removed, the route stage found 2,396. When this record was written that route was in its third iteration, with 30,879 violations after iteration 0 and 3,783 after iteration 1 (E7: 31,052 and 3,893); the layout, its spacing check and its sign-off are still to come.
