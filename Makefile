@@ -21,7 +21,7 @@ ORFS_RESULTS := $(BUILD)/orfs/results/asap7/adrift_ce/base
 OPENROAD := openroad -exit -no_splash -threads $(THREADS)
 COMMON := flow/load.tcl flow/dont_use.txt constraints/adrift_ce.sdc
 
-.PHONY: synth floorplan pdn scan place tree cts grt groute route eco gds views check-views ci signoff signoff-early grt-usage check-floorplan lint clean-flow FORCE
+.PHONY: synth floorplan pdn scan place tree cts grt groute route eco eco-route gds views check-views ci signoff signoff-early grt-usage check-floorplan lint clean-flow FORCE
 
 # A stage depends on a stamp that holds the checksums of its own inputs. The stamp is rewritten
 # only when they change, so a fresh checkout over a kept build folder rebuilds nothing.
@@ -43,7 +43,8 @@ $(eval $(call stamp,grt,flow/grt.tcl flow/grt_layers.tcl flow/clock_report.tcl f
 $(eval $(call stamp,groute,flow/groute.tcl flow/grt_layers.tcl flow/clock_report.tcl flow/report.tcl $(COMMON)))
 $(eval $(call stamp,route,flow/route.tcl flow/route_violations.tcl $(COMMON)))
 $(eval $(call stamp,eco,flow/eco.tcl flow/vt_swap.tcl flow/clock_split.tcl flow/grt_layers.tcl flow/report.tcl $(COMMON)))
-$(eval $(call stamp,eco_route,flow/eco_route.tcl flow/route_violations.tcl flow/clock_report.tcl flow/report.tcl flow/picture.py $(COMMON)))
+$(eval $(call stamp,eco_route,flow/eco_route.tcl flow/route_violations.tcl flow/clock_report.tcl flow/report.tcl $(COMMON)))
+$(eval $(call stamp,eco_vt,flow/eco_vt.tcl flow/final_report.tcl flow/clock_report.tcl flow/report.tcl flow/picture.py $(COMMON)))
 $(eval $(call stamp,views,flow/views.tcl flow/views_liberty.tcl constraints/func.sdc constraints/shift.sdc $(COMMON)))
 
 synth: $(BUILD)/1_synth.v
@@ -56,6 +57,7 @@ cts: $(BUILD)/6_cts.odb
 grt: $(BUILD)/7_grt.odb
 groute: $(BUILD)/7_groute.odb
 route: $(BUILD)/8_route.odb
+eco-route: $(BUILD)/9_eco_route.odb
 eco: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 views: $(BUILD)/views/adrift_ce.lef
@@ -96,13 +98,18 @@ $(BUILD)/7_groute.odb: $(BUILD)/7_grt.odb $(BUILD)/stamps/groute.sha
 $(BUILD)/8_route.odb: $(BUILD)/7_groute.odb $(BUILD)/stamps/route.sha
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/logs/8_route.log
 
-# Timing ECO on the routed database, then, in a session of its own, the route of the changed nets,
-# fill and the final database, netlist and parasitics.
+# Timing ECO on the routed database, then, in a session of its own, the route of every net, fill
+# and the extraction; then the closing ECO by threshold voltage, which moves no wire, and the
+# final database, netlist and parasitics, reported in a session of their own.
 $(BUILD)/9_eco.odb: $(BUILD)/8_route.odb $(BUILD)/stamps/eco.sha
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/9_eco.log
 
-$(BUILD)/final.odb: $(BUILD)/9_eco.odb $(BUILD)/stamps/eco_route.sha
+$(BUILD)/9_eco_route.odb: $(BUILD)/9_eco.odb $(BUILD)/stamps/eco_route.sha
 	$(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(BUILD)/logs/9_eco_route.log
+
+$(BUILD)/final.odb: $(BUILD)/9_eco_route.odb $(BUILD)/stamps/eco_vt.sha
+	$(OPENROAD) flow/eco_vt.tcl 2>&1 | tee $(BUILD)/logs/10_eco_vt.log
+	$(OPENROAD) flow/final_report.tcl 2>&1 | tee $(BUILD)/logs/10_final_report.log
 	$(PYTHON_EXE) flow/picture.py $(BUILD)/final.def $(BUILD)/reports/final.png
 
 # The GDS is streamed by the stock flow's merge step, from the DEF in its results folder so that

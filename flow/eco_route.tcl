@@ -1,5 +1,5 @@
-# Route of the ECO's changed nets, antenna repair, fill, and the final database, netlist and
-# parasitics. Reads 9_eco.odb and writes final.odb.
+# Route of the ECO's changed nets, antenna repair, fill, the routed database and its extraction.
+# Reads 9_eco.odb and writes 9_eco_route.odb and 9_eco_route.spef, which flow/eco_vt.tcl closes.
 set corners {ss ff}
 set ::clock_tree_built 1
 source flow/load.tcl
@@ -52,15 +52,13 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build_dir/final.v
+write_db $build_dir/9_eco_route.odb
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final.spef
+write_spef $build_dir/9_eco_route.spef
 foreach corner $corners {
-  read_spef -corner $corner $build_dir/final.spef
+  read_spef -corner $corner $build_dir/9_eco_route.spef
 }
 # port budgets against the extracted clock arrival, as in flow/eco.tcl
 read_constraints

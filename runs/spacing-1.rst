@@ -95,4 +95,71 @@ The first start of the ECO stage (commit ``2d76246``) stopped in its pin move at
    eco: 45 clock buffers split long leaves
    eco: 1636 cells swapped to SLVT; left: setup 1, hold 1, electrical 439
 
-and then inserted 491 slew buffers and 164 hold buffers, as E7's stage did, and left 2,395 nets to route again; with the clock net, whose wire the pin move removed, the route stage found 2,396. When this record was written that route was in its third iteration, with 30,879 violations after iteration 0 and 3,783 after iteration 1 (E7: 31,052 and 3,893); the layout, its spacing check and its sign-off are still to come.
+and then inserted 491 slew buffers and 164 hold buffers, as E7's stage did, and left 2,395 nets to route again; with the clock net, whose wire the pin move removed, the route session found 2,396. That session (``flow/eco_route.tcl`` of ``9255788``, 8 threads) was stopped in its third iteration and started again from ``9_eco.odb`` in a later session, alone on the machine. It routed every signal net from its guides:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4 to 5
+     - 6 to 20
+     - 21 to 24
+     - 25 to 26
+     - 27
+   * - violations
+     - 30,879
+     - 3,783
+     - 2,180
+     - 44
+     - 5
+     - 2
+     - 1
+     - 2
+     - 0
+
+The last ones were again at the clock pin, now on its new track: M5 spacing between ``clk`` and ``scan_en`` (108.888 to 108.912 um) and between ``clk`` and ``scan_out[9]`` (108.840 to 108.864 um), as "Metal Spacing" in the router's report. The route took 1 h 50 min 12 s at a peak of 43.0 GB, 1,220,235 um of wire and 1,363,086 vias; no antenna violation; fill.
+
+Its timing with the extraction, from the session's report at SS and FF:
+
+::
+
+   setup_wns_ps -3.7
+   setup_violations 1
+   rf_read_wns_ps -3.7
+   hold_wns_ps 6.0
+
+E7's route of the same ECO had read +0.6 ps (``rf_read`` +4.2 ps): the route of every net is not the same once the clock net's pin has moved, and the one endpoint, ``denoiser/gen_lane[0].lane/operand_q[60]``, lost 7.9 ps on its register file read path. Every data cell on that path was already SLVT; the capture register was LVT.
+
+E9: the closing ECO by threshold voltage
+----------------------------------------
+
+A miss of a few ps left after the route of every net is closed on the routed database by threshold voltage alone, with no new route: ``flow/eco_vt.tcl`` (commit of this record) reads the routed database and its extraction, and for each endpoint under 5 ps of setup at SS, worst first, tries three kinds of swap to the SLVT twin, each of which keeps the cell's outline, pins and wires: the LVT data cells on the endpoint's worst path, the endpoint's register if LVT (a shorter setup time), and the LVT leaf buffer of the launching register's clock, which clocks that leaf's registers earlier (useful skew). A swap is kept only if the endpoint gains, the block's worst setup slack does not fall, and hold on the paths that it speeds up (through the data cell, into the register, or from the leaf's registers, at SS and FF) stays at 5 ps or above, or where it was. The routed database and extraction are now written by the route session as ``9_eco_route.odb`` and ``9_eco_route.spef``; the new stage writes ``final.odb``, ``final.def``, ``final.v`` and ``final.spef`` (the route's extraction, since no wire moved), and ``flow/final_report.tcl`` reports on them in a session of its own (in the stage's own session the fanout check crashed with signal 11 after the swaps).
+
+In this build folder the route session of E8 was not run again for the new file names: its ``final.odb`` and ``final.spef`` were renamed to ``9_eco_route.odb`` and ``9_eco_route.spef`` and the route stage's checksum stamp was written for the changed ``flow/eco_route.tcl``, whose only change is the names of the files that it writes (and no netlist or DEF written there). A build from an empty folder runs the route session under the new names.
+
+E9 on E8, 8 threads: the stage took 2 min and its report session 3 min:
+
+::
+
+   eco_vt: before: setup -3.68 ps, hold +5.98 ps
+   eco_vt: capture denoiser/gen_lane\[0\].lane/operand_q\[60\]$_DFF_P_ SDFHx2_ASAP7_75t_L -> SDFHx2_ASAP7_75t_SL: endpoint -3.68 -> +0.19, block setup -3.68 -> +0.19, hold +20.62 -> +18.51, kept
+   eco_vt: launch  clkbuf_leaf_637_clk_regs BUFx8_ASAP7_75t_L -> BUFx8_ASAP7_75t_SL: endpoint +0.19 -> +5.96, block setup +0.19 -> +4.80, hold +16.55 -> +16.57, kept
+   ...
+   eco_vt round 2: setup +5.97 ps, 0 endpoints under 5.0 ps
+   eco_vt: after: setup +5.97 ps, hold +5.98 ps (before +5.98); kept 5 data, 6 capture, 1 launch
+
+Twelve cells changed: five data cells (three of the register file's read multiplexer for lane 0's operand bit 59, two of the sequencer's), six capture registers and one clock leaf buffer, ``clkbuf_leaf_637_clk_regs``, which clocks nine of the register file's read address registers (among them ``read_addr_q[6]``, the start of the worst path) and one lane address register, about 6 ps earlier at SS. Four data swaps and one leaf swap were tried and undone, since their endpoint gained nothing. The report session on the written files: setup +6.0 ps at SS, no failing endpoint, ``rf_read`` +6.0 ps, hold +6.0 ps, no slew, capacitance or fanout violation, 122,400 cells, 7.2% SLVT, register skew 173.5 ps at SS and 107.5 ps at FF.
+
+D2: the spacing check on E8 and E9
+----------------------------------
+
+``flow/check_spacing.py`` on the GDS streamed from E8 (before the swaps) and from E9, the full layout with fill, at 8 and 4 threads: no marker on any layer, M1 to M9, in about 3 minutes each. The clock pin now stands at 108.864 to 108.888 um, 24 nm from ``scan_out[9]`` and from ``scan_en``.
+
+T1: the sign-off command's DRC on the floorplan's GDS, another draw
+-------------------------------------------------------------------
+
+``signoff run`` with ``--only drc --seed 100`` on the GDS of D1 (the floorplan's pins, as E7), in its own output folder with a copy of the configuration that names that GDS and the power grid stage's database: the deck ran on 119 of the die's 594 windows and reported ``rule/M5.S.1: 2 of 'Min. horizontal spacing between M5 : 24nm' at (108.84, 0.04) in adrift_ce, (108.85, 0.04)``, which is the gap at the clock pin. Its ``gds/cells`` item failed as well, since that GDS was streamed by an earlier run of the same stage and the cells' places differ from the database named; that item does not bear on the rule. So the deck does report this gap where its windows cover it, and F5's draw did not cover it. The 'tool:' row now says this: the command reads a fifth of the windows, and the project's spacing check over the whole GDS stands in for spacing.
