@@ -1,7 +1,7 @@
 Integration manual
 ==================
 
-Adrift-CE is delivered as ``adrift_ce``, one flat ASAP7 hard macro of 122,400 placed cells (E7) with nine SRAMs, on one clock ``clk`` of 1,105.92 MHz (period 904.2 ps). This manual gives what the modem's top level needs to place, connect, time, test and power the block. Figures taken from the layout name the run that made them. The block is signed off on the layout E7 (sign-off run F5: ``SIGNOFF PASS``), and the views are built from that layout. E7 has one DRC fault that the sign-off command did not report: the clock pin stands 12 nm from ``scan_out[9]``'s pin on M5, where the minimum spacing is 24 nm (see Pins). What else is open, none of it a sign-off item, is listed in the README, under "What is closed and what is open".
+Adrift-CE is delivered as ``adrift_ce``, one flat ASAP7 hard macro of 122,400 placed cells (E9) with nine SRAMs, on one clock ``clk`` of 1,105.92 MHz (period 904.2 ps). This manual gives what the modem's top level needs to place, connect, time, test and power the block. Figures taken from the layout name the run that made them. The block is signed off on the layout E9 (sign-off run F7: ``SIGNOFF PASS``), and the views are built from that layout. Release 1.0's layout, E7, has a DRC fault that E9 corrects: its clock pin stands 12 nm from ``scan_out[9]``'s pin on M5, where the minimum spacing is 24 nm (see Pins). What else is open, none of it a sign-off item, is listed in the README, under "What is closed and what is open".
 
 Outline
 -------
@@ -49,7 +49,7 @@ Pins
      - ``VDD``, ``VSS``, 20 straps each
      - straps from y = 2.15 to 267.85 um
 
-Signal pins are 0.024 um wide on a pitch of 0.096 um and reach 0.084 um into the block from its edge. ``clk`` is the one pin at the middle of the south edge (x = 108.864 um), 0.168 um deep. In E7's abstract its centre is 12 nm off the M5 track grid and its edge 12 nm from ``scan_out[9]``'s pin; the flow's ECO stage now moves it 12 nm east, onto the track at x = 108.876 um, 24 nm from the pins on either side, and the abstract changes with it once that layout is signed off. On the west and east edges the pins stand in the order of their names, buses in bit order, and the south pins are spread by the pin placer. The positions are those of R4's abstract.
+Signal pins are 0.024 um wide on a pitch of 0.096 um and reach 0.084 um into the block from its edge. ``clk`` is the one pin at the middle of the south edge, 0.168 um deep, from x = 108.864 to 108.888 um: its centre, 108.876 um, is on an M5 track, 12 nm east of the die's middle, and it stands 24 nm, the layer's minimum spacing, from the pins on either side (``scan_out[9]`` and ``scan_en``). The floorplan places it 12 nm further west, off the track, and the timing ECO moves it (E8). On the west and east edges the pins stand in the order of their names, buses in bit order, and the south pins are spread by the pin placer. The other pins' positions are those of R4's abstract.
 
 Keep-out
 ~~~~~~~~
@@ -163,7 +163,7 @@ A read presented with ``cb_rd_en`` high at an edge returns its word with ``cb_rd
 Clocking
 --------
 
-``clk`` is the block's one clock, with no generated clock and no crossing. All registers capture on the rising edge, and the constraints use the default waveform (50% duty cycle). The tree holds 110 clock gates (``ICGx2_ASAP7_75t_L``): one on each of the 64 register-file entries and the 16 smoothing bands, three on each estimate bank (the two halves of its write data and its read capture) and six on other register groups. Its insertion delay to the 11,252 registers, from E7's clock report (the final layout with its extraction and the block's 5% derates):
+``clk`` is the block's one clock, with no generated clock and no crossing. All registers capture on the rising edge, and the constraints use the default waveform (50% duty cycle). The tree holds 110 clock gates (``ICGx2_ASAP7_75t_L``): one on each of the 64 register-file entries and the 16 smoothing bands, three on each estimate bank (the two halves of its write data and its read capture) and six on other register groups. Its insertion delay to the 11,252 registers, from E9's clock report (the final layout with its extraction and the block's 5% derates):
 
 .. list-table::
    :header-rows: 1
@@ -174,17 +174,17 @@ Clocking
      - Latest
      - Skew
    * - SS
-     - 422.8 ps
-     - 536.8 ps
-     - 599.0 ps
-     - 176.2 ps
+     - 428.5 ps
+     - 539.1 ps
+     - 602.0 ps
+     - 173.5 ps
    * - FF
-     - 263.9 ps
-     - 328.8 ps
-     - 374.0 ps
-     - 110.1 ps
+     - 269.9 ps
+     - 331.6 ps
+     - 377.4 ps
+     - 107.5 ps
 
-The latest registers are those behind the 45 buffers that the timing ECO added to split long leaves of the estimate banks' gated clocks (run E7 in the run records). The Liberty views carry the insertion as their minimum and maximum clock tree path, without derates: 403.9 and 550.8 ps at SS and 248.6 and 348.2 ps at FF in E7's views (rising edge, W3).
+The latest registers are those behind the 45 buffers that the timing ECO added to split long leaves of the estimate banks' gated clocks (runs E7 and E8 in the run records). The Liberty views carry the insertion as their minimum and maximum clock tree path, without derates: 409.7 and 555.8 ps at SS and 253.3 and 352.4 ps at FF in E9's views (rising edge, W4).
 
 The block assumes of its clock source:
 
@@ -230,7 +230,7 @@ Shift is timed in mode ``shift`` at 10 ns (100 MHz), with 4 ns outside the block
 - There is no lockup latch and no asynchronous set or reset. ``rst_n`` is an ordinary input through the reset register, which is itself on a chain.
 - The nine SRAMs are not scanned and must be black boxes to ATPG. Their read data is captured in registers beside each memory, and logic that only an SRAM observes is tested only through a write and a read of the memory.
 
-The chains were flushed in a zero-delay simulation of the final netlists of E7 (F5), E6 (F4) and E5 (F3), and before that on the netlists after the tree (V2), after global routing (V3) and of F2.
+The chains were flushed in a zero-delay simulation of the final netlists of E9 (F7), E7 (F5), E6 (F4) and E5 (F3), and before that on the netlists after the tree (V2), after global routing (V3) and of F2.
 
 Power
 -----
@@ -242,7 +242,7 @@ Inside, the rails run on M1 and M2 and reach the M9 straps through via stacks tw
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run F5, on the E7 layout)
+   * - Figure (run F7, on the E9 layout)
      - Value
    * - power on the sign-off workload at TT
      - 93.9 mW, of which 66.2 mW in the macros, 10.2 mW in the clock and 1.48 mW leakage
@@ -285,7 +285,7 @@ Views
 
 There is no typical-corner view and no timing model of mode ``shift``. The constraints source the clock-arrival helper of the sign-off installation (``/opt/signoff/sdc.tcl``) for their port budgets.
 
-Each Liberty file is written in a session that has only its corner's libraries loaded, with the extraction read, from a copy of the ``func`` constraints without the driving cell. It has no derate and no clock uncertainty, which the top applies with its own. Setup and hold at the inputs are single values for a sharp edge at the pin, counted from the clock edge at the ``clk`` pin, and clock-to-output is a table over the load. The setup figures are negative and the hold figures large because the tree's insertion delay lies between the pin and the registers. The worst figure of each port group in E7's views, with the block's earliest output change taken from the routed block with its extraction (W3; generated by ``python3 flow/port_table.py`` from the tables that ``make check-views`` writes). The scan ports are timed in mode ``func`` only where a path exists there: ``scan_in`` reaches the flops' scan inputs, and ``scan_out`` is held low by ``scan_en`` under case analysis.
+Each Liberty file is written in a session that has only its corner's libraries loaded, with the extraction read, from a copy of the ``func`` constraints without the driving cell. It has no derate and no clock uncertainty, which the top applies with its own. Setup and hold at the inputs are single values for a sharp edge at the pin, counted from the clock edge at the ``clk`` pin, and clock-to-output is a table over the load. The setup figures are negative and the hold figures large because the tree's insertion delay lies between the pin and the registers. The worst figure of each port group in E9's views, with the block's earliest output change taken from the routed block with its extraction (W4; generated by ``python3 flow/port_table.py`` from the tables that ``make check-views`` writes). The scan ports are timed in mode ``func`` only where a path exists there: ``scan_in`` reaches the flops' scan inputs, and ``scan_out`` is held low by ``scan_en`` under case analysis.
 
 .. list-table::
    :header-rows: 1
@@ -296,49 +296,49 @@ Each Liberty file is written in a session that has only its corner's libraries l
      - Clock to output, late, SS / FF
      - Clock to output, early, SS / FF
    * - ``s_axis_tdata``, ``tuser``, ``tvalid``, ``tlast``
-     - -270.4 / -190.7 ps
-     - 364.8 / 245.9 ps
+     - -275.1 / -193.8 ps
+     - 368.0 / 248.6 ps
      -
      -
    * - ``cb_rd_en``, ``cb_rd_addr``, ``cb_rd_done``
-     - -294.8 / -204.2 ps
-     - 360.6 / 240.0 ps
+     - -297.8 / -207.0 ps
+     - 364.5 / 243.5 ps
      -
      -
    * - ``rst_n``
-     - -309.0 / -207.1 ps
-     - 362.5 / 232.5 ps
+     - -313.8 / -211.0 ps
+     - 367.5 / 236.5 ps
      -
      -
    * - ``scan_en``, ``scan_in``
-     - -271.8 / -172.8 ps
-     - 379.1 / 243.9 ps
+     - -275.9 / -176.7 ps
+     - 383.0 / 252.9 ps
      -
      -
    * - ``s_axis_tready``
      -
      -
-     - 907.6 / 627.3 ps
-     - 593.3 / 358.9 ps
+     - 905.4 / 625.0 ps
+     - 596.6 / 361.7 ps
    * - ``cb_rd_valid``, ``cb_rd_data``
      -
      -
-     - 753.7 / 491.2 ps
-     - 574.5 / 352.2 ps
+     - 758.3 / 492.9 ps
+     - 579.2 / 356.1 ps
    * - ``stat_done``, ``stat_release``, ``stat_error``
      -
      -
-     - 829.7 / 551.5 ps
-     - 640.4 / 379.0 ps
+     - 833.1 / 554.6 ps
+     - 642.5 / 381.0 ps
    * - ``scan_out``
      -
      -
      - no timed path in ``func``
      - no timed path in ``func``
 
-The Liberty views give each output one clock-to-output for each edge, the late one, and a top that reads them takes it for hold too. On E7's views the block's outputs can change up to 314.2 ps (SS) and 268.4 ps (FF) sooner than the views say, at ``s_axis_tready`` (W3; E5's views: 349.4 and 299.4 ps). Hold at the top's registers that capture the block's outputs must therefore be checked with the block's netlist and extraction, or with the early figures above, and not with the views alone.
+The Liberty views give each output one clock-to-output for each edge, the late one, and a top that reads them takes it for hold too. On E9's views the block's outputs can change up to 308.9 ps (SS) and 263.3 ps (FF) sooner than the views say, at ``s_axis_tready`` (W4; E7's views: 314.2 and 268.4 ps). Hold at the top's registers that capture the block's outputs must therefore be checked with the block's netlist and extraction, or with the early figures above, and not with the views alone.
 
-``make check-views`` times each view in a wrapper as the top would, and the routed block with its extraction under the same conditions, at each corner. Setup and hold at every input and the late clock-to-output at every output must agree within 2 ps. On E7's views (W3, 54 items passed) the largest difference was 0.77 ps at SS and 0.80 ps at FF (clock-to-output of ``s_axis_tready``, from the load table), and setup and hold agreed within 0.01 ps. The check prints the early gap as a note without judging it. It also requires the FF view to be faster than the SS view on every clock-to-output arc and on the clock tree path (setup and hold at the inputs move the other way, since the tree shortens more than the input paths), and checks the abstract's size, pin edges and layers, supply pins and obstructions against the floorplan, the GDS's top cell and extent, and that the views agree on the ports.
+``make check-views`` times each view in a wrapper as the top would, and the routed block with its extraction under the same conditions, at each corner. Setup and hold at every input and the late clock-to-output at every output must agree within 2 ps. On E9's views (W4, 54 items passed) the largest difference was 0.77 ps at SS (clock-to-output of ``cb_rd_data[6]``) and 0.77 ps at FF (of ``s_axis_tready``), both from the load table, and setup and hold agreed within 0.01 ps. The check prints the early gap as a note without judging it. It also requires the FF view to be faster than the SS view on every clock-to-output arc and on the clock tree path (setup and hold at the inputs move the other way, since the tree shortens more than the input paths), and checks the abstract's size, pin edges and layers, supply pins and obstructions against the floorplan, the GDS's top cell and extent, and that the views agree on the ports.
 
 The following figures rest on the typical-only Liberty of the fakeram SRAMs, whose arcs carry a 10% derate at every corner, and are estimates until real SRAM views replace them: the block's own setup and hold on the paths into and out of the SRAMs, the macro share of the power, and the IR drop that follows from it. The views' port arcs do not pass through an SRAM.
 

@@ -26,8 +26,9 @@ own_check() {
   fi
 }
 
-# The sign-off command's DRC reads windows of a die this large and its deck misses gaps at short
-# edges; flow/check_spacing.py measures every metal layer's minimum spacing over the whole GDS.
+# The sign-off command's DRC reads a fifth of the windows of a die this large (its default draw
+# missed a gap at the clock pin); flow/check_spacing.py measures every metal layer's minimum
+# spacing over the whole GDS.
 own_check spacing_self_test "$python" flow/check_spacing.py --self-test
 own_check spacing "$python" flow/check_spacing.py $build/final.gds --threads 8 --report $build/reports/spacing.txt
 own_check lint python3 tests/lint/lint.py

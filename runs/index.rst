@@ -1028,14 +1028,74 @@ Each run that decided something is listed here, with a record where there is mor
      -
      - `spacing-1.rst`
    * - E8
-     - ``9255788``'s ECO stage on R11
-     - the clock pin moved 12 nm east onto its M5 track, then the ECO as E7 (45 split buffers, 1,636 SLVT swaps, 491 slew and 164 hold buffers); its route of every net: 30,879 then 3,783 violations, in its third iteration when the record was written; the first start (``2d76246``) stopped at the supply pin VSS
-     - -42.3 (before repair)
+     - ``9255788``'s ECO stage on R11 and its route session (renamed outputs: ``0023e7e``), 8 threads
+     - the clock pin moved 12 nm east onto its M5 track, then the ECO as E7 (45 split buffers, 1,636 SLVT swaps, 491 slew and 164 hold buffers); route of every net 30,879 then 3,783 violations, 0 at iteration 27, 1 h 50 min, peak 43.0 GB, 1,220,235 um; the first start (``2d76246``) stopped at the supply pin VSS
+     - -3.7 (extracted, 1 endpoint)
+     - -3.7
+     - +6.0
      -
-     - -10.7 (before repair)
+     - 0
+     -
+     - `spacing-1.rst`
+   * - E9
+     - ``0023e7e``, the closing ECO (``flow/eco_vt.tcl``) on E8, 8 threads
+     - final: 12 cells to their SLVT twins (5 data cells, 6 capture registers, the clock leaf buffer of ``read_addr_q[6]``), no wire moved; register skew 173.5 ps at SS, 107.5 ps at FF; 122,400 cells, 7.2% SLVT
+     - +6.0 (extracted)
+     - 0
+     - +6.0
+     -
+     - 0
+     - 30,358
+     - `spacing-1.rst`
+   * - D2
+     - ``0023e7e``, GDS of E8 and of E9
+     - ``flow/check_spacing.py`` over the whole die: no marker on M1 to M9 on either; the clock pin at 108.864 to 108.888 um, 24 nm from both neighbours
+     -
+     -
+     -
+     -
+     - 0 (own check)
+     -
+     - `spacing-1.rst`
+   * - T1
+     - GDS of D1 with the power grid stage's database
+     - ``signoff run --only drc --seed 100``: the deck on 119 of 594 windows reports ``rule/M5.S.1`` at (108.84, 0.04), the clock pin's gap (and ``gds/cells``, since that GDS is of an earlier run of the stage)
+     -
+     -
+     -
+     -
+     - 2 (M5.S.1)
+     -
+     - `spacing-1.rst`
+   * - W4
+     - ``0023e7e`` (E9's views)
+     - ``make check-views`` at 4 threads: 54 passed, 0 failed; views and block within 0.77 ps; outputs up to 308.9 ps (SS) and 263.3 ps (FF) earlier than the views' late clock-to-output
+     -
+     -
+     -
      -
      -
      -
      - `spacing-1.rst`
+   * - F7
+     - ``0023e7e`` (E9 layout)
+     - ``make signoff SIGNOFF_ARGS=--record`` with E9's views and the drc 'tool:' row pending: SIGNOFF PASS, 29 passed (the row's check passed, with a note); own checks pass, spacing over the whole GDS among them; IR 2.07% VDD, 1.19% VSS at 93.9 mW; clock slew 46.1 ps; port skew 33.3 ps
+     - +6.0
+     - 0
+     - +6.0
+     -
+     - 0 (routing), 0 (deck on its windows, beyond stock rules), 0 (LVS), 0 (own spacing check)
+     - 30,358
+     - `signoff-7.rst`
+   * - T2
+     - ``0023e7e`` (E9 layout)
+     - ``signoff run --only drc`` with ``--seed 1`` and ``--seed 2``, 4 threads each: both passed (42,131 and 39,958 stock markers, not judged); with F7's draw, 266 of the die's 594 windows read
+     -
+     -
+     -
+     -
+     - 0 (deck on its windows, beyond stock rules)
+     -
+     - `signoff-7.rst`
 
 Areas count standard cells and macros (14,029 um2 of macros). The DRC column gives the detailed router's own violation count.

@@ -1,7 +1,7 @@
 Spacing at the clock pin, and the undriven scan output
 ======================================================
 
-Two faults passed every test: the layout of ``d97a593`` breaks M5's minimum spacing of 24 nm beside the clock pin, which the sign-off command's DRC did not report, and the RTL with the scan output's tie-off (``assign scan_out = 16'd0;``) removed passed every test of ``make ci``. This record gives the checks that now see them (D1, L1), the fix of the layout (E8) and CI with the new lint (C3).
+Two faults passed every test: the layout of ``d97a593`` breaks M5's minimum spacing of 24 nm beside the clock pin, which the sign-off command's DRC did not report, and the RTL with the scan output's tie-off (``assign scan_out = 16'd0;``) removed passed every test of ``make ci``. This record gives the checks that now see them (D1, L1), CI with the new lint (C3), the fix of the layout (E8, with the closing ECO E9 that its route needed), the spacing check on the new layout (D2), another draw of the sign-off command's DRC windows (T1) and the check of the new views (W4). The sign-off run on E9 is F7 (`signoff-7.rst`).
 
 D1: the spacing check on the floorplan
 --------------------------------------
@@ -137,7 +137,7 @@ E7's route of the same ECO had read +0.6 ps (``rf_read`` +4.2 ps): the route of 
 E9: the closing ECO by threshold voltage
 ----------------------------------------
 
-A miss of a few ps left after the route of every net is closed on the routed database by threshold voltage alone, with no new route: ``flow/eco_vt.tcl`` (commit of this record) reads the routed database and its extraction, and for each endpoint under 5 ps of setup at SS, worst first, tries three kinds of swap to the SLVT twin, each of which keeps the cell's outline, pins and wires: the LVT data cells on the endpoint's worst path, the endpoint's register if LVT (a shorter setup time), and the LVT leaf buffer of the launching register's clock, which clocks that leaf's registers earlier (useful skew). A swap is kept only if the endpoint gains, the block's worst setup slack does not fall, and hold on the paths that it speeds up (through the data cell, into the register, or from the leaf's registers, at SS and FF) stays at 5 ps or above, or where it was. The routed database and extraction are now written by the route session as ``9_eco_route.odb`` and ``9_eco_route.spef``; the new stage writes ``final.odb``, ``final.def``, ``final.v`` and ``final.spef`` (the route's extraction, since no wire moved), and ``flow/final_report.tcl`` reports on them in a session of its own (in the stage's own session the fanout check crashed with signal 11 after the swaps).
+A miss of a few ps left after the route of every net is closed on the routed database by threshold voltage alone, with no new route: ``flow/eco_vt.tcl`` (commit ``0023e7e``) reads the routed database and its extraction, and for each endpoint under 5 ps of setup at SS, worst first, tries three kinds of swap to the SLVT twin, each of which keeps the cell's outline, pins and wires: the LVT data cells on the endpoint's worst path, the endpoint's register if LVT (a shorter setup time), and the LVT leaf buffer of the launching register's clock, which clocks that leaf's registers earlier (useful skew). A swap is kept only if the endpoint gains, the block's worst setup slack does not fall, and hold on the paths that it speeds up (through the data cell, into the register, or from the leaf's registers, at SS and FF) stays at 5 ps or above, or where it was. The routed database and extraction are now written by the route session as ``9_eco_route.odb`` and ``9_eco_route.spef``; the new stage writes ``final.odb``, ``final.def``, ``final.v`` and ``final.spef`` (the route's extraction, since no wire moved), and ``flow/final_report.tcl`` reports on them in a session of its own (in the stage's own session the fanout check crashed with signal 11 after the swaps).
 
 In this build folder the route session of E8 was not run again for the new file names: its ``final.odb`` and ``final.spef`` were renamed to ``9_eco_route.odb`` and ``9_eco_route.spef`` and the route stage's checksum stamp was written for the changed ``flow/eco_route.tcl``, whose only change is the names of the files that it writes (and no netlist or DEF written there). A build from an empty folder runs the route session under the new names.
 
@@ -154,6 +154,8 @@ E9 on E8, 8 threads: the stage took 2 min and its report session 3 min:
 
 Twelve cells changed: five data cells (three of the register file's read multiplexer for lane 0's operand bit 59, two of the sequencer's), six capture registers and one clock leaf buffer, ``clkbuf_leaf_637_clk_regs``, which clocks nine of the register file's read address registers (among them ``read_addr_q[6]``, the start of the worst path) and one lane address register, about 6 ps earlier at SS. Four data swaps and one leaf swap were tried and undone, since their endpoint gained nothing. The report session on the written files: setup +6.0 ps at SS, no failing endpoint, ``rf_read`` +6.0 ps, hold +6.0 ps, no slew, capacitance or fanout violation, 122,400 cells, 7.2% SLVT, register skew 173.5 ps at SS and 107.5 ps at FF.
 
+The stage's acceptance test was seen to reject swaps (the five undone above, where the endpoint gained nothing); its last guard, which stops the stage if the block's hold has fallen under 5 ps and under where it started, has not been seen to fail, since no input that makes it fail has been built.
+
 D2: the spacing check on E8 and E9
 ----------------------------------
 
@@ -163,3 +165,8 @@ T1: the sign-off command's DRC on the floorplan's GDS, another draw
 -------------------------------------------------------------------
 
 ``signoff run`` with ``--only drc --seed 100`` on the GDS of D1 (the floorplan's pins, as E7), in its own output folder with a copy of the configuration that names that GDS and the power grid stage's database: the deck ran on 119 of the die's 594 windows and reported ``rule/M5.S.1: 2 of 'Min. horizontal spacing between M5 : 24nm' at (108.84, 0.04) in adrift_ce, (108.85, 0.04)``, which is the gap at the clock pin. Its ``gds/cells`` item failed as well, since that GDS was streamed by an earlier run of the same stage and the cells' places differ from the database named; that item does not bear on the rule. So the deck does report this gap where its windows cover it, and F5's draw did not cover it. The 'tool:' row now says this: the command reads a fifth of the windows, and the project's spacing check over the whole GDS stands in for spacing.
+
+W4: the views of E9
+-------------------
+
+``make check-views BUILD=build/flow THREADS=4`` on the views that ``make views`` built from E9 (committed in ``0023e7e``), beside F7: ``check_views: 54 passed, 0 failed``. The clock pin reads ``clk at the middle of the south edge, x = 108.876 um (middle 108.864)``. Views and routed block agree within 0.77 ps at SS (clock to output of ``cb_rd_data[6]``) and at FF (of ``s_axis_tready``), and setup and hold at the inputs within 0.01 ps. The block's outputs can change up to 308.9 ps (SS) and 263.3 ps (FF) before the views' late clock-to-output, at ``s_axis_tready``. The clock tree path in the views: 409.7 and 555.8 ps at SS, 253.3 and 352.4 ps at FF (E7's views: 403.9 and 550.8, 248.6 and 348.2 ps).
