@@ -1097,5 +1097,15 @@ Each run that decided something is listed here, with a record where there is mor
      - 0 (deck on its windows, beyond stock rules)
      -
      - `signoff-7.rst`
+   * - C4
+     - ``b1c0f79``
+     - ``make ci`` through ``.ci/run`` in a clean clone, empty HOME, alone on the machine: passed in 27 min 23 s (lint and its self-test, design 14/14, bench 14/14, coverage 3/3, mutants 2/2, model checks, placement, early sign-off 4 passed, floorplan check 92 passed)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Areas count standard cells and macros (14,029 um2 of macros). The DRC column gives the detailed router's own violation count.

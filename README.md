@@ -65,7 +65,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the RTL lint and its self-test (`make lint`: `tests/lint/lint.py`, Verilator's -Wall with the two warnings that `tests/lint/waivers.vlt` keeps; an undriven output, which the bench cannot see since Verilator drives it with zero, fails it), `signoff run signoff/adrift_ce.toml --only lock,design,bench,mutants,coverage` (coverage is in since the RTL freeze), the model's checks (`python3 model/check_model.py`), the flow through placement, `signoff run --early` on the placed database and the floorplan check. Run C3 (`.ci/run` of `2d76246` with an empty HOME) passed in 27 min 14 s, at low priority beside an 8-thread flow run; C2 (`c9c2b20`, before the lint) took 42 min 6 s beside a layout build, of which the function checks took 4 min 32 s and placement 25 min. That is over the 20-minute aim; placement of the full-size block, which CI has to run, is most of it.
+It runs the RTL lint and its self-test (`make lint`: `tests/lint/lint.py`, Verilator's -Wall with the two warnings that `tests/lint/waivers.vlt` keeps; an undriven output, which the bench cannot see since Verilator drives it with zero, fails it), `signoff run signoff/adrift_ce.toml --only lock,design,bench,mutants,coverage` (coverage is in since the RTL freeze), the model's checks (`python3 model/check_model.py`), the flow through placement, `signoff run --early` on the placed database and the floorplan check. Run C4 (`.ci/run` of `b1c0f79` in a clean clone with an empty HOME, alone on the machine) passed in 27 min 23 s, and C3 (`2d76246`) in 27 min 14 s at low priority beside an 8-thread flow run; C2 (`c9c2b20`, before the lint) took 42 min 6 s beside a layout build, of which the function checks took 4 min 32 s and placement 25 min. That is over the 20-minute aim; placement of the full-size block, which CI has to run, is most of it.
 
 `make signoff` builds every stage into `build/flow`, builds the integration views (`make views`, checked by `make check-views`; see [doc/integration.rst](doc/integration.rst)) and runs `flow/signoff.sh` (`SIGNOFF_ARGS=--record` passes `--record` to the sign-off command, `SIGNOFF_ARGS=--release` its release bars): the sign-off command on `signoff/adrift_ce.toml`, then the project's own checks, which are the spacing check of every metal layer over the whole GDS and its self-test (`flow/check_spacing.py`), the RTL lint, the floorplan and layout check (`flow/check_floorplan.tcl`, on the final database), the scan shift simulation and its self-test (`tests/scan/scan_shift.py`) and the four-state reset simulation with its self-test (`tests/reset/reset_sim.py`). Read latency and lane latency are checked by the testbench in every run. It takes hours.
 
